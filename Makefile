@@ -20,9 +20,12 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/sched_pair/$(FLOW_VARIANT)
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
   XOR2*_ASAP7_75t_SL XNOR2*_ASAP7_75t_SL
 
-FLOW = $(MAKE) --no-print-directory -f flow/flow.mk \
-  WORK_HOME=$(FLOW_WORK) NUM_CORES=8 FLOW_VARIANT=$(FLOW_VARIANT) \
+# Thread counts are fixed, since the placer and the router repeat exactly only
+# at a fixed count: 8 up to global routing, 12 for detailed routing.
+FLOW_CMD = $(MAKE) --no-print-directory -f flow/flow.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW = $(FLOW_CMD) NUM_CORES=8
 
 .PHONY: synth floorplan place place-reports flow-ci
 
@@ -52,7 +55,7 @@ FLOW_CORNERS = $(FLOW) CORNERS='slow fast'
 
 .PHONY: cts grt cts-reports
 
-cts:
+cts: place
 	$(FLOW_CORNERS) cts
 	$(MAKE) --no-print-directory cts-reports
 
@@ -63,8 +66,25 @@ $(FLOW_REPORTS)/cts_clock.txt: $(FLOW_RESULTS)/4_cts.odb flow/clock_report.tcl
 
 # The global routing hook writes grt_clock.txt and congestion.png itself,
 # because both need the router's own data.
-grt:
+grt: cts
 	$(FLOW_CORNERS) grt
+
+# Detailed routing, fill, the final report and the GDS
+FLOW_ROUTE = $(FLOW_CMD) NUM_CORES=12 CORNERS='slow fast'
+
+.PHONY: route final final-reports
+
+route: grt
+	$(FLOW_ROUTE) route
+
+final: route
+	$(FLOW_ROUTE) finish
+	$(MAKE) --no-print-directory final-reports
+
+final-reports: $(FLOW_REPORTS)/final.png
+
+$(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTES=1 PICTURE_ODB=$< PICTURE_PNG=$@ openroad -no_splash -exit flow/picture.tcl
 
 # ----------------------------------------------------------------------------
 # Protocol models and fault injection

@@ -9,7 +9,10 @@ export DESIGN_NICKNAME = sched_pair
 export PLATFORM        = asap7
 
 export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export SDC_FILE       = constraints/func.sdc
+# The flow's constraints are the functional ones with scan_en free, so that
+# the shift paths are repaired too (constraints/flow.sdc).
+export SDC_FILE       = constraints/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # ----------------------------------------------------------------------------
 # Payload macro
@@ -78,6 +81,10 @@ export POST_GLOBAL_PLACE_TCL            = flow/regions.tcl
 export PRE_RESIZE_TCL                   = flow/regions.tcl
 export PRE_DETAIL_PLACE_TCL             = flow/regions.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/regions.tcl
+
+# Full scan is inserted on the legalized placement: flops swapped for their
+# scan twins, chains stitched in placement order, then repair and legalization.
+export POST_DETAIL_PLACE_TCL = flow/scan_insert.tcl
 export PRE_GLOBAL_ROUTE_TCL             = flow/regions.tcl
 
 # ----------------------------------------------------------------------------

@@ -30,6 +30,7 @@ PIN_CHANNEL_MIN_UM = 5.0
 ASPECT_TOLERANCE = 0.05
 START_UTILIZATION_TOLERANCE = 2.0
 PLACED_UTILIZATION_MAX = 72.0
+SLVT_SHARE_MAX = 25.0
 ROUTING_LAYERS = ("M2", "M7")
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 SCHEDULERS = {"u_sched_a": "region_a", "u_sched_b": "region_b"}
@@ -159,6 +160,29 @@ def check_outline(report, settings, start, placed, dbu):
     print(f"outline: core {core.width():.2f} x {core.height():.2f} um, aspect {aspect:.3f}, "
           f"utilization {start_utilization:.1f}% at start and {placed_utilization:.1f}% placed")
     return core
+
+
+def check_vt_share(report, block):
+    # Standard cells by threshold flavour; the suffix _SL marks SLVT. Taps,
+    # fillers and decaps count as cells of the block like any other.
+    counts = {"L": 0, "R": 0, "SL": 0}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            continue
+        match = re.search(r"_ASAP7_75t_(L|R|SL)$", master.getName())
+        if match is None:
+            report.expect(False, f"cell {inst.getName()} of master {master.getName()} has no threshold flavour")
+            continue
+        counts[match.group(1)] += 1
+    total = sum(counts.values())
+    if total == 0:
+        report.expect(False, "no standard cells found")
+        return
+    share = 100.0 * counts["SL"] / total
+    report.expect(share <= SLVT_SHARE_MAX, f"SLVT share {share:.1f}% of {total} cells, above {SLVT_SHARE_MAX}%")
+    print(f"threshold flavours: {counts['L']} LVT, {counts['R']} RVT, {counts['SL']} SLVT of {total} cells "
+          f"(SLVT {share:.1f}%)")
 
 
 def check_keepout(report, block, dbu):
@@ -379,6 +403,7 @@ def main():
     check_settings(report, settings)
     core = check_outline(report, settings, start, placed, dbu)
     keepout = check_keepout(report, placed, dbu)
+    check_vt_share(report, placed)
     check_supplies(report, placed)
     check_macro_legality(report, placed, dbu)
     found = check_regions(report, placed, core, keepout, dbu)

@@ -6,10 +6,16 @@ include = "signoff/sched_pair.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The final database by default. '-D stage=3_place' judges the logic checks
+# on the placed database while the layout is being finished.
+[vars]
+variant = "base"
+stage   = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/sched_pair/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/sched_pair/base/6_final.odb"
-gds   = "build/flow/results/asap7/sched_pair/base/6_final.gds"
+synth = "build/flow/results/asap7/sched_pair/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/sched_pair/$variant/$stage.odb"
+gds   = "build/flow/results/asap7/sched_pair/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -71,3 +77,16 @@ load_ff = 4
 [[macro]]
 name  = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.sv"]
+
+# ----------------------------------------------------------------------------
+# Inserted logic
+# ----------------------------------------------------------------------------
+
+# flow/scan_insert.tcl swaps every flop for its scan twin and stitches the
+# chains on the placed database. The RTL declares the scan ports, with scan_out
+# tied low; the chains take them over.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "full scan is inserted on the placed database (specification 6, scan ports)"
