@@ -95,15 +95,28 @@ set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 8000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
-# Scan ports carry no function in this mode. They keep half a core period
-# outside, so the first and last flop of each chain stay timed like any other
-# port register.
-set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$core_outside -max 555 $scan_inputs
-set_input_delay  {*}$core_outside -min 0   $scan_inputs
-set_output_delay {*}$core_outside -max 555 $scan_outputs
-set_output_delay {*}$core_outside -min 0   $scan_outputs
+# Scan ports carry no function in this mode. They keep half a period of their
+# chain's clock outside, so the first and last flop of each chain stay timed
+# like any other port register. The last chain holds the register ring and
+# shifts on ring_clk (shift.sdc).
+set ring_chain  23
+set core_chains {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_inputs  [get_ports [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]
+set core_scan_outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]
+set_input_delay  {*}$core_outside -max 555 $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
+set_output_delay {*}$core_outside -max 555 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0   $core_scan_outputs
+
+set ring_scan_inputs  [get_ports "scan_in\[$ring_chain\]"]
+set ring_scan_outputs [get_ports "scan_out\[$ring_chain\]"]
+set_input_delay  {*}$ring_outside -max 10000 $ring_scan_inputs
+set_input_delay  {*}$ring_outside -min 0     $ring_scan_inputs
+set_output_delay {*}$ring_outside -max 10000 $ring_scan_outputs
+set_output_delay {*}$ring_outside -min 0     $ring_scan_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs

@@ -90,3 +90,69 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "full scan is inserted on the placed database (specification 6, scan ports)"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Every command takes phases 0 and 1 of its DFI cycle, so phases 2 and 3 are
+# always idle (cs 1, address 0); phase 1 carries cs 1 for every command; and
+# phase 0 carries CA[13:11] = 0 for every command (specification 3.11).
+[[allow]]
+what   = "constant_output"
+names  = ["dfi_a_address[11]", "dfi_a_address[12]", "dfi_a_address[13]", "dfi_a_address[28]",
+          "dfi_a_address[29]", "dfi_a_address[30]", "dfi_a_address[31]", "dfi_a_address[32]",
+          "dfi_a_address[33]", "dfi_a_address[34]", "dfi_a_address[35]", "dfi_a_address[36]",
+          "dfi_a_address[37]", "dfi_a_address[38]", "dfi_a_address[39]", "dfi_a_address[40]",
+          "dfi_a_address[41]", "dfi_a_address[42]", "dfi_a_address[43]", "dfi_a_address[44]",
+          "dfi_a_address[45]", "dfi_a_address[46]", "dfi_a_address[47]", "dfi_a_address[48]",
+          "dfi_a_address[49]", "dfi_a_address[50]", "dfi_a_address[51]", "dfi_a_address[52]",
+          "dfi_a_address[53]", "dfi_a_address[54]", "dfi_a_address[55]", "dfi_b_address[11]",
+          "dfi_b_address[12]", "dfi_b_address[13]", "dfi_b_address[28]", "dfi_b_address[29]",
+          "dfi_b_address[30]", "dfi_b_address[31]", "dfi_b_address[32]", "dfi_b_address[33]",
+          "dfi_b_address[34]", "dfi_b_address[35]", "dfi_b_address[36]", "dfi_b_address[37]",
+          "dfi_b_address[38]", "dfi_b_address[39]", "dfi_b_address[40]", "dfi_b_address[41]",
+          "dfi_b_address[42]", "dfi_b_address[43]", "dfi_b_address[44]", "dfi_b_address[45]",
+          "dfi_b_address[46]", "dfi_b_address[47]", "dfi_b_address[48]", "dfi_b_address[49]",
+          "dfi_b_address[50]", "dfi_b_address[51]", "dfi_b_address[52]", "dfi_b_address[53]",
+          "dfi_b_address[54]", "dfi_b_address[55]", "dfi_a_cs[1]", "dfi_a_cs[2]", "dfi_a_cs[3]",
+          "dfi_b_cs[1]", "dfi_b_cs[2]", "dfi_b_cs[3]"]
+reason = "fixed by the command encoding of specification 3.11: phases 2 and 3 idle, phase 1 cs 1, phase 0 CA[13:11] 0"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.u_sync.first_stage"]
+reason = "core reset: asserted asynchronously, released through a three-flop reset synchronizer (specification 2.3)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.u_sync.first_stage"]
+reason = "ring reset: asserted asynchronously, released through a three-flop reset synchronizer (specification 2.3)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["thermal_throttle"]
+to     = ["u_throttle_sync.first_stage"]
+reason = "level input from the thermal sensor, two-flop synchronizer (specification 5.2)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_compare.log_valid", "u_ring.acknowledge", "u_ring.reload", "u_ring.request"]
+reason = "apply request and acknowledge, core reload request and log valid, each a level through a two-flop synchronizer (specification 5.4, 5.5)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.params_ring", "u_ring.control"]
+reason = "update stages, held for at least one ring cycle and loaded by the core only on the apply pulse from the synchronized request (specification 5.4)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_compare.log_cause", "u_compare.log_cycle"]
+to     = ["u_ring.log_stage"]
+reason = "error log fields, held while log_valid is 1 and captured by the ring only while its synchronized copy of log_valid is 1 (specification 5.5)"
