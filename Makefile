@@ -87,6 +87,30 @@ $(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/6_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_ROUTES=1 PICTURE_ODB=$< PICTURE_PNG=$@ openroad -no_splash -exit flow/picture.tcl
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT = build/signoff/full
+
+.PHONY: signoff own-checks probe-checks
+
+# Everything from a clean checkout: the flow to GDS, the project's own checks
+# (scripts/own_checks.py) and the sign-off command. Both always run; the
+# target fails if either does.
+signoff: final
+	status=0; \
+	$(PYTHON) scripts/own_checks.py --variant $(FLOW_VARIANT) || status=1; \
+	signoff run signoff/sched_pair.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+own-checks:
+	$(PYTHON) scripts/own_checks.py --variant $(FLOW_VARIANT)
+
+# Bad inputs that the own checks must reject, on the placed database
+probe-checks: flow-ci
+	$(PYTHON) tests/own_checks/probe_checks.py --variant $(FLOW_VARIANT)
+
+# ----------------------------------------------------------------------------
 # Protocol models and fault injection
 # ----------------------------------------------------------------------------
 
@@ -103,8 +127,9 @@ PLACED_ODB    = $(FLOW_RESULTS)/3_place.odb
 .PHONY: ci ci-function ci-early four-state cases
 
 # The README's test command: function, fault injection, four-state reset,
-# flow to placement, early sign-off of the placed database
-ci: ci-function fault-inject four-state flow-ci ci-early
+# flow to placement with scan, the own checks' probes, early sign-off of the
+# placed database
+ci: ci-function fault-inject four-state flow-ci probe-checks ci-early
 
 ci-function:
 	signoff run signoff/sched_pair.toml --only lock,design,bench,coverage,mutants \
