@@ -111,10 +111,14 @@ module bank_state
   // Bank timers and open flags
   // --------------------------------------------------------------------------
 
-  logic [5:0]       bank_act           [BANKS];
+  // The ACT timers are a packed array: every bank's timer is written in each
+  // cycle and none is read by a variable index, and as an unpacked array the
+  // synthesis folded them into two wide memory words whose register names
+  // no longer matched the RTL's.
+  logic [BANKS-1:0][5:0] bank_act;
   logic [5:0]       bank_column        [BANKS];
   logic [5:0]       bank_pre           [BANKS];
-  logic [5:0]       bank_act_next      [BANKS];
+  logic [BANKS-1:0][5:0] bank_act_next;
   logic [5:0]       bank_column_next   [BANKS];
   logic [5:0]       bank_pre_next      [BANKS];
   logic [BANKS-1:0] open_next;
