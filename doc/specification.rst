@@ -558,6 +558,49 @@ eligibility paths hold the worst slack (about +117 ps), which is more than the 4
 the read starvation cap needs. The pick loop has +193 ps and the macro read path +245 ps. SLVT
 cells are 18.9% of all cells.
 
+7.6 Scan
+--------
+
+Full scan is inserted on the legalized placement by ``flow/scan_insert.tcl``. Every flop becomes
+its SDFH twin of the same drive and threshold flavour, in the same place. The chains are cut by
+clock and region and never mix them: ten chains for A's 3,962 core_clk flops, ten for B's, three
+for the 1,219 shared core_clk flops and one for the 372 ring_clk flops, 24 chains of 372 to 407
+flops (within 10% of each other, under the 700-flop limit). Each group is cut into vertical stripes
+of equal flop count; a chain climbs the west half of its stripe and comes down the east half. A
+synchronizer's first stage is followed in its chain by its own second stage, and no chain starts
+or ends on the pair. SDFH has only a QN output, so a chain of odd length inverts. ``scan_en``
+drives every SE pin and, from the RTL, the test enable of every clock gate. A buffer drives each
+``scan_out`` port. Chain 23 (the ring) shifts on ring_clk, every other chain on core_clk.
+
+The flow times ``constraints/flow.sdc``: the functional constraints with ``scan_en`` free and held
+to 4 ns, so the shift paths from each QN to the next SI are repaired for hold with the functional
+paths. Sign-off times each mode with its own case value on ``scan_en`` (0 in func.sdc, 1 in
+shift.sdc). ``scripts/scan_shift_sim.py`` loads a pattern into every chain of the final netlist,
+shifts it out and compares.
+
+7.7 Clock tree
+--------------
+
+``core_clk`` enters on the west edge at the channel. Before the tree is built, three trunk buffers
+at the pin split it into ``core_clk_a``, ``core_clk_b`` and ``core_clk_shared``, each carrying the
+registers of one region, and the tree builder grows a separate tree below each trunk, so no clock
+buffer below the first split drives registers of both schedulers. The tree uses BUFx12 (LVT) with
+wires estimated on M5. ``ring_clk`` has its own tree, which reaches the ring's registers only.
+
+The payload macros' clock pins leave the net before the tree is built, since the tree builder
+would give them a tree of their own, clocked well before the registers. After the tree,
+``flow/clock_repair.tcl`` gives each macro a BUFx4 of its own on a free-running tap of its
+scheduler's trunk, chosen so that the macro's clock arrives about 40 ps before the mean of its
+region's registers at SS. The arrival is measured and the tap chosen again twice. An early macro
+clock shortens the hold padding on the write inputs and gives the read data more time; the write
+paths from the payload registers are short.
+
+After the tree the port budgets are set against the mean register arrival (signoff's
+``at_mean_arrival``) and setup and hold are repaired at SS and FF together, with a 20 ps hold
+margin. ``flow/clock_report.tcl`` reports the tree's separation, the insertion delay and spread
+per clock, corner and region, the macros' offsets and the port registers' offsets from the mean,
+after the tree and after global routing.
+
 8 Verification
 ==============
 

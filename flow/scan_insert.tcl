@@ -298,7 +298,17 @@ foreach name [dict keys $flop_key] {
 # Stitch
 # ----------------------------------------------------------------------------
 
+# buffer_ports gave scan_en an input buffer for the clock gates' test enables.
+# The scan enables join that buffer's output, so the port drives one buffer.
 set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_loads [lmap iterm [$scan_enable getITerms] {
+  expr {[$iterm isInputSignal] ? $iterm : [continue]}
+}]
+if {[llength $enable_loads] == 1 && [regexp {^BUF} [[[[lindex $enable_loads 0] getInst] getMaster] getName]]} {
+  set scan_enable [[[[lindex $enable_loads 0] getInst] findITerm Y] getNet]
+} else {
+  utl::error FLW 952 "scan_en drives [llength $enable_loads] pins, not its input buffer alone."
+}
 foreach name [dict keys $flop_key] {
   [[$block findInst $name] findITerm SE] connect $scan_enable
 }
@@ -312,8 +322,18 @@ set index 0
 foreach chain $chains {
   lassign $chain key flops
 
-  # Input port to the first flop
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  # Input port to the first flop, through an input buffer by the port
+  set in_bterm [$block findBTerm "scan_in\[$index\]"]
+  set in_box   [[lindex [$in_bterm getBPins] 0] getBBox]
+  set core     [$block getCoreArea]
+  set in_buffer [odb::dbInst_create $block $out_master "scan_in_buffer_$index"]
+  $in_buffer setLocation \
+    [expr {min(max([$in_box xMin], [$core xMin]), [$core xMax] - [$out_master getWidth])}] \
+    [expr {min(max([$in_box yMin], [$core yMin]), [$core yMax] - [$out_master getHeight])}]
+  $in_buffer setPlacementStatus PLACED
+  [$in_buffer findITerm A] connect [$in_bterm getNet]
+  set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$in_buffer findITerm Y] connect $net
   foreach name $flops {
     set inst [$block findInst $name]
     [$inst findITerm SI] connect $net
