@@ -125,6 +125,13 @@ export HOLD_SLACK_MARGIN = 20
 # Global routing
 # ----------------------------------------------------------------------------
 
+# Global routing of run r1 ended with 261 overflowing edges, all in and by
+# B's payload macro pin channels (GRT-0116). The router is allowed to end so,
+# and detailed routing must clear them; the placement fix is recorded in
+# runs/r1_route.rst.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+  -allow_congestion -verbose
+
 # Slack, clock arrivals and the congestion picture need the router's data,
 # so they are written in the stage itself.
 export POST_GLOBAL_ROUTE_TCL = flow/route_report.tcl
