@@ -18,6 +18,9 @@ p3    77f241f      20          placement  +116.8    0       n/a    n/a       n/a
 p4    fc3ab2c      20          placement  +111.1    0       n/a    n/a       n/a  73,157  10,544
 c1    77f241f      20          CTS        +46.0     0       +15.8  n/a       n/a  n/a     n/a
 c1    77f241f      20          GRT        -43.9     -216.4  -26.2  0         n/a  n/a     n/a
+r1    3049df0      20          placement  +50.1     0       n/a    n/a       n/a  74,939  11,468
+r1    3049df0      20          CTS        +12.5     0       +17.5  n/a       n/a  87,622  n/a
+r1    3049df0      20          GRT        n/a       n/a     n/a    261       n/a  n/a     n/a
 ====  ===========  ==========  =========  ========  ======  =====  ========  ===  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -25,4 +28,5 @@ at a depth of 32 and cannot be rebuilt from a commit.
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
-p3) and c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement).
+p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement) and r1_route.rst
+(the first full pass, with scan, built from commit c5e104f).

@@ -15,64 +15,82 @@ the shared logic in the west strip and the keep-out at the south-west corner.*
 
 ## Targets and results
 
-Placement figures come from run p4, a clean checkout of commit fc3ab2c built by `make flow-ci`.
-Function figures come from commit 668b6fb, whose RTL is the same. Placement figures use
-ideal clocks and placement parasitics, and every figure through the SRAMs rests on their
-typical-only Liberty view, so they are estimates until the routed sign-off run.
+Figures come from the commits and runs named in the last column. Run r1 is the first pass
+through scan, the clock tree and routing, built from commit c5e104f (RTL of commit 3049df0); its
+record is runs/r1_route.rst. Every figure through the SRAMs rests on their typical-only Liberty
+view with a 10% derate.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | WNS +111.1 ps, TNS 0, placed | run p4 |
-| Eligibility reserve for the ECO | about 40 ps | +111.1 ps | run p4 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | -26.2 ps after global route in a trial (run c1) | open |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | +12.5 ps after the tree (placement parasitics); routed figure open | run r1 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +17.5 ps after the tree, with 10,753 hold buffers | run r1 |
+| Eligibility reserve for the ECO | about 40 ps | +50.1 ps placed with scan, ideal clocks | run r1 |
 | Row-hit throughput per sub-channel | 28.8 GB/s | 28.803 GB/s (A and B) | bench run workload |
-| Placed cells | about 52,000; at most 104,000 | 73,157 at READ_DEPTH 20 | run p4 |
-| SLVT share | at most 25% | 18.9% | run p4 |
-| Outline | about 1.2:1, 54% start | 129.17 x 154.98 um (1.200), 54.2% start | run p4 |
-| Keep-out | 15 x 15 um south-west | placement and M1-M7 routing blockage, empty | check_floorplan.py on p4 |
-| Region channel | at least 4 um, shared logic only | 8.10 um | check_floorplan.py on p4 |
+| Placed cells | about 52,000; at most 104,000 | 74,939 placed with scan; 87,622 after the tree | run r1 |
+| SLVT share | at most 25% | 17.6% placed | run r1, check_floorplan.py |
+| Outline | about 1.2:1, 54% start | 130.25 x 156.06 um (1.198), 54.3% start | run r1, check_floorplan.py |
+| Keep-out | 15 x 15 um south-west | placement and M1-M7 routing blockage, empty | run r1, check_floorplan.py |
+| Region channel | at least 4 um, shared logic only | 8.10 um | run r1, check_floorplan.py |
 | Layers | M1 to M7 | M2 to M7 signal, M7 top supply | flow/config.mk |
+| Global routing | no overflow | 261 overflowing edges at B's payload pin channels | run r1, open |
+| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; SRAMs 18 to 59 ps before their region's mean | run r1 |
 | Fault detection | within 6 cycles of B's command | at most 1 cycle, 339 faults, none missed | make fault-inject |
-| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops, shift simulation passes | run q1 (trial, not yet in the flow) |
+| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops; shift simulation passes on the placed netlist | run r1 |
 | No unknown control output after reset | none | none from core cycle 6 | scripts/four_state_sim.py |
+| Logic checks | structure, crossings, equivalence, RTL | pass on the scanned placement and the synthesized netlist | signoff --only, runs/r1_route.rst |
 | IR drop | 2% per rail at 1.5 mW per SRAM | not yet measured | open |
 | Line and branch coverage | 90% | 99.5% lines, 98.9% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | signoff mutants |
 
 ## Status
 
+RTL freeze: the RTL is frozen at commit 3049df0. Later RTL changes need a reason from a report,
+a review or a failing test, and are recorded here.
+
 Closed: the specification and interface, the design review table (R1 to R12, S1 to S5 and the
 models' findings M1 to M3), the two Murphi protocol models, the reference model, the full RTL at
 READ_DEPTH 20, the testbench (twelve runs that pass with BENCH PASS against the model's traces),
-the fault-injection testbench, the four-state check, the constraints of both modes, and the
-flow through placement on the designed floorplan with timing met at SS. `signoff run --only
-lock,design,bench,coverage,mutants` and `signoff run --early` on the placed database pass.
+the fault-injection testbench, the four-state check, the constraints of both modes, the flow
+through placement with full scan, and the clock tree to the plan. On run r1's scanned
+placement, signoff's structure, crossings, equiv and gatesim checks pass, and rtl and equiv pass
+on the synthesized netlist.
 
-Open: scan insertion in the flow (the script and the shift simulation work on a copy of the
-placed database), the clock tree, routing, GDS, hold at FF, power and IR drop, DRC and LVS, and
-the full `signoff run`. The design is not signed off. The RTL is not frozen, and the read
-starvation cap ECO has not started.
+Open: run r1's routing, GDS and full `signoff run` (runs/r1_route.rst), hold and setup after
+routing, power and IR drop, DRC and LVS. Global routing of r1 ends with 261 overflowing edges at
+B's payload pin channels. The design is not signed off, and the read starvation cap ECO has not
+started.
 
-Known weaknesses: three mutants survive (a write-queue count bit that only a decrement below
-zero would set, a payload correction term that only a payload bit error reaches, which no port
-can cause, and a refresh tick line into B that the 2-of-3 vote masks by design). A row-miss read
-can wait without limit behind a stream of row hits to its bank, which the starvation cap ECO
-addresses. The placed cell count is 1.4 times the plan's estimate (doc/specification.rst,
-section 7.1). Global placement runs without routability driving, so congestion is first judged
-at global routing.
+Known weaknesses: in run r1, 9,287 of the 10,753 hold buffers sit between neighbouring flops of a
+chain that hang on different clock leaves; `flow/scan_restitch.tcl` reorders the chains by leaf
+(5,801 leaf changes down to 1,532 on r1's tree, shift simulation passing) but the flow does not
+call it yet. The scan hook reports port registers counting scan_en and the chain ends, so its
+port-register figure is not signoff's. Three mutants survive (a write-queue count bit that only
+a decrement below zero would set, a payload correction term that only a payload bit error
+reaches, which no port can cause, and a refresh tick line into B that the 2-of-3 vote masks by
+design). A row-miss read can wait without limit behind a stream of row hits to its bank, which
+the starvation cap ECO addresses. The placed cell count is 1.4 times the plan's estimate
+(doc/specification.rst, section 7.1). Global placement runs without routability driving.
 
 ## Use
 
 The test command is `make ci` (what `.ci/run` calls). It runs `signoff run --only
 lock,design,bench,coverage,mutants`, the fault-injection testbench, the four-state reset check,
-the flow through placement with `scripts/check_floorplan.py`, and `signoff run --early` on the
-placed database.
+the flow through placement and scan with `scripts/check_floorplan.py`, the probes of the own
+checks (`tests/own_checks/probe_checks.py`), and `signoff run --early` on the placed database.
+
+`make signoff` rebuilds everything from a clean checkout through GDS, then runs the project's
+own checks (`scripts/own_checks.py`: floorplan after placement, tree and routing, scan shift,
+four-state, fault-detection bound) and the full `signoff run`. Items that are not met stand in
+signoff/pending; own checks use keys without a colon there.
 
 | Target | Does |
 |---|---|
 | `make ci` | the CI checks above |
 | `make synth`, `make floorplan`, `make place` | the flow stages, restartable from the stage that changed |
-| `make cts`, `make grt` | clock tree and global routing at SS and FF (trial stages, run c1) |
+| `make cts`, `make grt` | clock tree and global routing at SS and FF |
+| `make route`, `make final` | detailed routing, the final report, GDS and the routed picture |
+| `make signoff` | everything from a clean checkout, the own checks and the full sign-off |
+| `make own-checks` | the own checks on the built database |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make fault-inject` | the fault-injection testbench |
 | `make cases` | regenerates the bench cases from the reference model |
@@ -91,8 +109,8 @@ rumur (Debian package) for the protocol models. The build folder `build/` may be
 | rtl/ | the RTL, one module per file, and the project's model of the SRAM macro |
 | model/ | the Python reference model and the Murphi protocol models |
 | tb/, tests/ | the testbench, its cases and generator, the fault-injection testbench |
-| constraints/ | func.sdc and shift.sdc |
+| constraints/ | func.sdc and shift.sdc for sign-off, flow.sdc for the flow |
 | flow/ | the OpenROAD flow settings and floorplan, grid and region hooks |
-| scripts/ | the floorplan, four-state and scan shift checks |
+| scripts/ | the floorplan, four-state and scan shift checks and the own-check runner |
 | signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the run table and the record of each run that decided something |
