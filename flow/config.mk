@@ -132,6 +132,11 @@ export HOLD_SLACK_MARGIN = 20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
   -allow_congestion -verbose
 
+# With the congestion, each incremental global route after repair ran for
+# more than 25 minutes, so run r1 skips repair at this stage and keeps the
+# repair made after the tree; its timing after routing is judged by sign-off.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Slack, clock arrivals and the congestion picture need the router's data,
 # so they are written in the stage itself.
 export POST_GLOBAL_ROUTE_TCL = flow/route_report.tcl
