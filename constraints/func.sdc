@@ -95,10 +95,10 @@ set_input_delay  {*}$ring_outside -min 0    $ring_inputs
 set_output_delay {*}$ring_outside -max 8000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
-# Scan ports carry no function in this mode. They keep half a period of their
-# chain's clock outside, so the first and last flop of each chain stay timed
-# like any other port register. The last chain holds the register ring and
-# shifts on ring_clk (shift.sdc).
+# Scan ports carry no function in this mode. They keep the request channel's
+# half period outside, against their chain's clock, so the first and last flop
+# of each chain stay timed like any other port register. The last chain holds
+# the register ring and shifts on ring_clk (shift.sdc).
 set ring_chain  23
 set core_chains {}
 for {set chain 0} {$chain < $ring_chain} {incr chain} {
@@ -113,10 +113,10 @@ set_output_delay {*}$core_outside -min 0   $core_scan_outputs
 
 set ring_scan_inputs  [get_ports "scan_in\[$ring_chain\]"]
 set ring_scan_outputs [get_ports "scan_out\[$ring_chain\]"]
-set_input_delay  {*}$ring_outside -max 10000 $ring_scan_inputs
-set_input_delay  {*}$ring_outside -min 0     $ring_scan_inputs
-set_output_delay {*}$ring_outside -max 10000 $ring_scan_outputs
-set_output_delay {*}$ring_outside -min 0     $ring_scan_outputs
+set_input_delay  {*}$ring_outside -max 555 $ring_scan_inputs
+set_input_delay  {*}$ring_outside -min 0   $ring_scan_inputs
+set_output_delay {*}$ring_outside -max 555 $ring_scan_outputs
+set_output_delay {*}$ring_outside -min 0   $ring_scan_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs

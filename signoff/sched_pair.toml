@@ -55,6 +55,12 @@ input_ns = [0.0, 8.0]
 
 [[timing.port]]
 name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
