@@ -85,7 +85,7 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/regions.tcl
 # Full scan is inserted on the legalized placement: flops swapped for their
 # scan twins, chains stitched in placement order, then repair and legalization.
 export POST_DETAIL_PLACE_TCL = flow/scan_insert.tcl
-export PRE_GLOBAL_ROUTE_TCL             = flow/regions.tcl
+export PRE_GLOBAL_ROUTE_TCL             = flow/grt_setup.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
