@@ -1,18 +1,28 @@
 # ----------------------------------------------------------------------------
 # grt_setup.tcl      Before global routing
 # ----------------------------------------------------------------------------
-# New cells join their regions (flow/regions.tcl). The stage's script also
-# reroutes incrementally after power recovery, without GLOBAL_ROUTE_ARGS, and
-# each global_route call sets the router's congestion allowance anew. While
-# GLOBAL_ROUTE_ARGS allows congestion, every call here allows it too, so that
-# the stage ends with its database and detailed routing takes the overflow on.
+# New cells join their regions (flow/regions.tcl).
+#
+# While GLOBAL_ROUTE_ARGS allows congestion, the stage must end with its
+# database so that detailed routing takes the overflow on. The stage's script
+# reroutes incrementally around power recovery, without GLOBAL_ROUTE_ARGS. An
+# incremental reroute that ends with congestion leaves no routes for the
+# parasitics estimate (EST-0005), and with repair skipped and no power
+# recovery nothing changes between its start and its end, so those two calls
+# are left out. Every other call allows congestion as GLOBAL_ROUTE_ARGS does.
 
 source flow/regions.tcl
 
 if {[info commands ::stock_global_route] eq ""} {
   rename ::global_route ::stock_global_route
   proc ::global_route {args} {
-    if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS) && "-allow_congestion" ni $args} {
+    set allow [expr {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)}]
+    set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
+    if {$allow && $incremental && $::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER)} {
+      utl::info FLW 970 "global_route $args left out: nothing changes between the incremental calls."
+      return
+    }
+    if {$allow && "-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
     ::stock_global_route {*}$args
