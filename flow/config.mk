@@ -137,6 +137,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # repair made after the tree; its timing after routing is judged by sign-off.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The kit has no antenna rules, and the antenna pass after a route that ended
+# with congestion left no routes for the parasitics estimate (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
+
 # Slack, clock arrivals and the congestion picture need the router's data,
 # so they are written in the stage itself.
 export POST_GLOBAL_ROUTE_TCL = flow/route_report.tcl
