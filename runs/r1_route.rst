@@ -74,11 +74,21 @@ The first global route ended in GRT-0116 after 30 extra iterations:
 
 Every overflowing edge lies in or beside B's payload macro pin channels (x 16 to 35 um, y 1 to
 53 um), on the SRAM data nets and the buffers around them. The block as a whole uses 42% of its
-routing. The global route was repeated with ``-allow_congestion`` so that detailed routing could
-take the 261 edges on.
+routing.
 
-The repaired global route, detailed routing, GDS and the full sign-off of this run are still
-running; their figures follow here.
+The stage was repeated three more times to reach detailed routing:
+
+- With ``-allow_congestion`` in GLOBAL_ROUTE_ARGS, the first route ended as before with 261
+  edges, and the incremental reroute after repair_design then ran for more than 25 minutes
+  without a line of output; it was stopped.
+- With SKIP_INCREMENTAL_REPAIR = 1, the stage failed again in GRT-0116, in the incremental
+  reroute around power recovery, which the flow's script calls without GLOBAL_ROUTE_ARGS.
+  ``flow/grt_setup.tcl`` then wrapped global_route so that every call allows congestion.
+- That attempt failed in EST-0005: the incremental reroute, ended with congestion, left no routes
+  for the parasitics estimate. With repair skipped and no power recovery nothing changes
+  between the two incremental calls, so the wrapper now leaves them out.
+
+The repair made after the tree therefore stands unchanged into detailed routing.
 
 Detailed routing and GDS
 ========================

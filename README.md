@@ -16,8 +16,9 @@ the shared logic in the west strip and the keep-out at the south-west corner.*
 ## Targets and results
 
 Figures come from the commits and runs named in the last column. Run r1 is the first pass
-through scan, the clock tree and routing, built from commit c5e104f (RTL of commit 3049df0); its
-record is runs/r1_route.rst. Every figure through the SRAMs rests on their typical-only Liberty
+through scan, the clock tree and routing (RTL of commit 3049df0; placement and tree built from
+commit c5e104f, whose flow inputs to those stages are unchanged since); its record is
+runs/r1_route.rst. Every figure through the SRAMs rests on their typical-only Liberty
 view with a 10% derate.
 
 | Target (specification) | Limit | Measured | Source |
@@ -55,10 +56,12 @@ through placement with full scan, and the clock tree to the plan. On run r1's sc
 placement, signoff's structure, crossings, equiv and gatesim checks pass, and rtl and equiv pass
 on the synthesized netlist.
 
-Open: run r1's routing, GDS and full `signoff run` (runs/r1_route.rst), hold and setup after
-routing, power and IR drop, DRC and LVS. Global routing of r1 ends with 261 overflowing edges at
-B's payload pin channels. The design is not signed off, and the read starvation cap ECO has not
-started.
+Open: run r1's detailed routing, GDS and full `signoff run` (runs/r1_route.rst), hold and setup
+after routing, power and IR drop, DRC and LVS. No full sign-off run has been made yet, so
+signoff/pending does not exist. Global routing of r1 ends with 261 overflowing edges at B's
+payload pin channels; the flow lets it end so (GLOBAL_ROUTE_ARGS with -allow_congestion,
+flow/grt_setup.tcl), skips repair at that stage and leaves the repair made after the tree in
+place. The design is not signed off, and the read starvation cap ECO has not started.
 
 Known weaknesses: in run r1, 9,287 of the 10,753 hold buffers sit between neighbouring flops of a
 chain that hang on different clock leaves; `flow/scan_restitch.tcl` reorders the chains by leaf
