@@ -113,3 +113,5 @@ Fixes for the next run
   leaf: most of the 9,287 SI hold buffers would go, and with them much of the congestion.
 - Soft placement blockages over the payload macro pin channels, so the placer leaves their
   tracks to the SRAM nets.
+- With the overflow gone, take -allow_congestion and SKIP_INCREMENTAL_REPAIR out again, so that
+  setup and hold are repaired on global-route parasitics before detailed routing.
