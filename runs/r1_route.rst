@@ -88,7 +88,38 @@ The stage was repeated three more times to reach detailed routing:
   for the parasitics estimate. With repair skipped and no power recovery nothing changes
   between the two incremental calls, so the wrapper now leaves them out.
 
-The repair made after the tree therefore stands unchanged into detailed routing.
+The repair made after the tree therefore stands unchanged into detailed routing. The fifth
+attempt, with antenna repair skipped as well (the kit has no antenna rules, and that pass after a
+congested route also left no routes), ended with its database after 27 minutes, of which pin
+access took 11 and the route 13.
+
+Timing on global-route parasitics (``grt_clock.txt``), before any repair at this stage:
+
+=============  ==========  ==========  =========  =========
+Corner         Setup WNS   Setup TNS   Hold WNS   Hold TNS
+=============  ==========  ==========  =========  =========
+slow           -308.3 ps   -29.9 ns    -194.9 ps  -9.9 ns
+fast           +145.5 ps   0           -144.0 ps  -7.6 ns
+=============  ==========  ==========  =========  =========
+
+==================  =========  ===========  =========  ===========
+core_clk insertion  slow mean  slow spread  fast mean  fast spread
+==================  =========  ===========  =========  ===========
+A                   401.1 ps   92.0 ps      239.2 ps   51.5 ps
+B                   411.9 ps   300.6 ps     245.5 ps   225.4 ps
+shared              421.2 ps   24.7 ps      254.8 ps   21.7 ps
+==================  =========  ===========  =========  ===========
+
+B's spread is the cause of both misses. Its registers' clock reaches up to 664.7 ps at SS; the
+worst hold paths end at ``u_sched_b/u_payload/read_payload[*]``, whose gated read clock
+(``u_sched_b/u_payload/read_clock``) runs through the congested pin channels, where the router
+dropped its non-default rule (GRT-0273). The macros' clocks lie 82 ps before to 94 ps after their
+region's mean at SS.
+
+The picture r1_congestion.png shows why: routing use is 80 to 100% over nearly all of the logic,
+most of all west of the middle and around the macro stacks, while the east edge and the strip
+stay under 50%. The placement density of 0.66 packs the logic westward, toward the macros and the
+ports, and the 10,753 hold buffers and 9,515 scan muxes come on top.
 
 Detailed routing and GDS
 ========================
@@ -112,6 +143,9 @@ Fixes for the next run
 - Stitch the chains after the tree, leaf by leaf, so that neighbours in a chain share a clock
   leaf: most of the 9,287 SI hold buffers would go, and with them much of the congestion.
 - Soft placement blockages over the payload macro pin channels, so the placer leaves their
-  tracks to the SRAM nets.
+  tracks to the SRAM nets, and a lower placement density, so the logic spreads east into the
+  tracks that r1 left unused.
+- Route the clock trunks and the payload read and write clocks with their non-default rule on
+  the upper layers, so a congested channel cannot stretch them.
 - With the overflow gone, take -allow_congestion and SKIP_INCREMENTAL_REPAIR out again, so that
   setup and hold are repaired on global-route parasitics before detailed routing.

@@ -20,7 +20,7 @@ c1    77f241f      20          CTS        +46.0     0       +15.8  n/a       n/a
 c1    77f241f      20          GRT        -43.9     -216.4  -26.2  0         n/a  n/a     n/a
 r1    3049df0      20          placement  +50.1     0       n/a    n/a       n/a  74,939  11,468
 r1    3049df0      20          CTS        +12.5     0       +17.5  n/a       n/a  87,622  n/a
-r1    3049df0      20          GRT        n/a       n/a     n/a    261       n/a  n/a     n/a
+r1    3049df0      20          GRT        -308.3    -29899  -194.9 261       n/a  n/a     n/a
 ====  ===========  ==========  =========  ========  ======  =====  ========  ===  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size

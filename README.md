@@ -23,8 +23,8 @@ view with a 10% derate.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | +12.5 ps after the tree (placement parasitics); routed figure open | run r1 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +17.5 ps after the tree, with 10,753 hold buffers | run r1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | +12.5 ps after the tree; -308.3 ps on global-route parasitics | run r1, open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +17.5 ps after the tree (10,753 hold buffers); -194.9 ps at SS and -144.0 ps at FF on global-route parasitics | run r1, open |
 | Eligibility reserve for the ECO | about 40 ps | +50.1 ps placed with scan, ideal clocks | run r1 |
 | Row-hit throughput per sub-channel | 28.8 GB/s | 28.803 GB/s (A and B) | bench run workload |
 | Placed cells | about 52,000; at most 104,000 | 74,939 placed with scan; 87,622 after the tree | run r1 |
@@ -33,7 +33,7 @@ view with a 10% derate.
 | Keep-out | 15 x 15 um south-west | placement and M1-M7 routing blockage, empty | run r1, check_floorplan.py |
 | Region channel | at least 4 um, shared logic only | 8.10 um | run r1, check_floorplan.py |
 | Layers | M1 to M7 | M2 to M7 signal, M7 top supply | flow/config.mk |
-| Global routing | no overflow | 261 overflowing edges at B's payload pin channels | run r1, open |
+| Global routing | no overflow | 261 overflowing edges at B's payload pin channels; B's clock spread 300.6 ps at SS | run r1, open |
 | Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; SRAMs 18 to 59 ps before their region's mean | run r1 |
 | Fault detection | within 6 cycles of B's command | at most 1 cycle, 339 faults, none missed | make fault-inject |
 | Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops; shift simulation passes on the placed netlist | run r1 |
