@@ -124,10 +124,24 @@ ports, and the 10,753 hold buffers and 9,515 scan muxes come on top.
 Detailed routing and GDS
 ========================
 
-Not yet finished.
+Detailed routing started on 12 threads from that global route. Its first pass reported:
+
+::
+
+    Completing 70% with 24581 violations.
+        elapsed time = 00:37:28, memory = 23304.75 (MB).
+    Completing 80% with 33542 violations.
+        elapsed time = 00:42:00, memory = 25571.99 (MB).
+
+The run was stopped there. With some 40,000 violations after the first pass, the repair passes
+would take hours, and the routed timing would carry the -308 ps and -195 ps of the global route
+in any case. Run r1 therefore has no routed database and no GDS, and no full sign-off run was
+made on it; the next run starts from the placement fixes below.
 
 Sign-off
 ========
+
+No full run. What was judged:
 
 Before the layout was finished, ``signoff run --only`` judged the logic on the scanned
 placement and on the synthesized netlist. structure passes with the 68 DFI outputs that the

@@ -21,10 +21,13 @@ c1    77f241f      20          GRT        -43.9     -216.4  -26.2  0         n/a
 r1    3049df0      20          placement  +50.1     0       n/a    n/a       n/a  74,939  11,468
 r1    3049df0      20          CTS        +12.5     0       +17.5  n/a       n/a  87,622  n/a
 r1    3049df0      20          GRT        -308.3    -29899  -194.9 261       n/a  n/a     n/a
+r1    3049df0      20          DRT (2)    n/a       n/a     n/a    n/a       n/a  n/a     n/a
 ====  ===========  ==========  =========  ========  ======  =====  ========  ===  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
 at a depth of 32 and cannot be rebuilt from a commit.
+
+(2) Stopped at 80% of the first detailed-routing pass with 33,542 violations (runs/r1_route.rst).
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of

@@ -56,9 +56,10 @@ through placement with full scan, and the clock tree to the plan. On run r1's sc
 placement, signoff's structure, crossings, equiv and gatesim checks pass, and rtl and equiv pass
 on the synthesized netlist.
 
-Open: run r1's detailed routing, GDS and full `signoff run` (runs/r1_route.rst), hold and setup
-after routing, power and IR drop, DRC and LVS. No full sign-off run has been made yet, so
-signoff/pending does not exist. Global routing of r1 ends with 261 overflowing edges at B's
+Open: detailed routing, GDS and the full `signoff run`, hold and setup after routing, power and
+IR drop, DRC and LVS. Run r1's detailed routing was stopped at 80% of its first pass with 33,542
+violations (runs/r1_route.rst), so there is no routed database or GDS yet. No full sign-off run
+has been made, so signoff/pending does not exist. Global routing of r1 ends with 261 overflowing edges at B's
 payload pin channels; the flow lets it end so (GLOBAL_ROUTE_ARGS with -allow_congestion,
 flow/grt_setup.tcl), skips repair at that stage and leaves the repair made after the tree in
 place. The design is not signed off, and the read starvation cap ECO has not started.
