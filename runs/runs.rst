@@ -19,6 +19,7 @@ p4    fc3ab2c      20          placement  +111.1    0       n/a    n/a       n/a
 c1    77f241f      20          CTS        +46.0     0       +15.8  n/a       n/a  n/a     n/a
 c1    77f241f      20          GRT        -43.9     -216.4  -26.2  0         n/a  n/a     n/a
 r1    3049df0      20          placement  +50.1     0       n/a    n/a       n/a  74,939  11,468
+p5    3049df0      20          placement  +85.6     0       n/a    n/a       n/a  74,762  11,452
 r1    3049df0      20          CTS        +12.5     0       +17.5  n/a       n/a  87,622  n/a
 r1    3049df0      20          GRT        -308.3    -29899  -194.9 261       n/a  n/a     n/a
 r1    3049df0      20          DRT (2)    n/a       n/a     n/a    n/a       n/a  n/a     n/a
@@ -31,5 +32,6 @@ at a depth of 32 and cannot be rebuilt from a commit.
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
-p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement) and r1_route.rst
-(the first full pass, with scan, built from commit c5e104f).
+p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
+(the first full pass, with scan, built from commit c5e104f) and p5_ci.rst (the test command on a
+clean checkout of commit 6c4a7a4).

@@ -16,16 +16,17 @@ the shared logic in the west strip and the keep-out at the south-west corner.*
 ## Targets and results
 
 Figures come from the commits and runs named in the last column. Run r1 is the first pass
-through scan, the clock tree and routing (RTL of commit 3049df0; placement and tree built from
-commit c5e104f, whose flow inputs to those stages are unchanged since); its record is
-runs/r1_route.rst. Every figure through the SRAMs rests on their typical-only Liberty
+through scan, the clock tree and routing, built from commit c5e104f (RTL of commit 3049df0); its
+record is runs/r1_route.rst. Run p5 is the test command on a clean checkout of commit 6c4a7a4
+(runs/p5_ci.rst); its placement differs from r1's after func.sdc's scan-port budgets changed, so
+r1's placement figures cannot be rebuilt from the current commit. Every figure through the SRAMs rests on their typical-only Liberty
 view with a 10% derate.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | +12.5 ps after the tree; -308.3 ps on global-route parasitics | run r1, open |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +17.5 ps after the tree (10,753 hold buffers); -194.9 ps at SS and -144.0 ps at FF on global-route parasitics | run r1, open |
-| Eligibility reserve for the ECO | about 40 ps | +50.1 ps placed with scan, ideal clocks | run r1 |
+| Eligibility reserve for the ECO | about 40 ps | +50.1 ps (r1) and +85.6 ps (p5) placed with scan, ideal clocks | runs r1, p5 |
 | Row-hit throughput per sub-channel | 28.8 GB/s | 28.803 GB/s (A and B) | bench run workload |
 | Placed cells | about 52,000; at most 104,000 | 74,939 placed with scan; 87,622 after the tree | run r1 |
 | SLVT share | at most 25% | 17.6% placed | run r1, check_floorplan.py |
