@@ -8,10 +8,11 @@ command buses at a 1:4 ratio. Instance B runs exactly two cycles behind A, and a
 comparator raises a dual-rail fault pair to the safety island within one cycle of a divergent
 command of B. Timing parameters and the error log sit in a register ring on its own 50 MHz clock.
 
-<img src="runs/p4_place.png" width="360" alt="Placed sched_pair, run p4">
+<img src="runs/p5_place.png" width="360" alt="Placed sched_pair with scan, run p5">
 
-*Run p4, placed: region A north, region B south, the comparator in the channel between them,
-the shared logic in the west strip and the keep-out at the south-west corner.*
+*Run p5, placed with full scan: region A north, region B south, the comparator in the channel
+between them, the shared logic in the west strip, each scheduler's six SRAMs in two stacks and the
+keep-out at the south-west corner.*
 
 ## Targets and results
 
