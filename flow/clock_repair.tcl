@@ -329,6 +329,15 @@ dict for {inst_name entry} $macro_buffers {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# In run r1, 9,287 of the 10,753 hold buffers after the tree sat between one
+# flop's QN and the next flop's SI, on chain steps between leaves up to 80 ps
+# apart. The chains are reordered by leaf before repair (runs/r1_route.rst).
+
+source flow/scan_restitch.tcl
+
+# ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
 

@@ -67,9 +67,12 @@ export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_PINS_ARGS      = -min_distance 2 -min_distance_in_tracks
 
 # The strip, the channel and the keep-out hold few cells, so the regions run
-# at about 56% while the core is at 54%. The target leaves room above that for
-# timing-driven buffers.
-export PLACE_DENSITY = 0.66
+# at about 56% while the core is at 54%. At 0.66, run r1 packed the logic west
+# toward the macros and ports, and global routing used 80 to 100% over most of
+# it while the east edge stayed under 50% (runs/r1_route.rst). At 0.60 the
+# placer spreads the cells over the regions, and scan (+8% area) and the
+# tree's buffers still fit.
+export PLACE_DENSITY = 0.60
 
 # Routability-driven placement took four to eight times as long inside the
 # fences and diverged all the same, so congestion is judged at global routing.
@@ -125,17 +128,12 @@ export HOLD_SLACK_MARGIN = 20
 # Global routing
 # ----------------------------------------------------------------------------
 
-# Global routing of run r1 ended with 261 overflowing edges, all in and by
-# B's payload macro pin channels (GRT-0116). The router is allowed to end so,
-# and detailed routing must clear them; the placement fix is recorded in
-# runs/r1_route.rst.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
-  -allow_congestion -verbose
-
-# With the congestion, each incremental global route after repair ran for
-# more than 25 minutes, so run r1 skips repair at this stage and keeps the
-# repair made after the tree; its timing after routing is judged by sign-off.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing of run r1 ended with 261 overflowing edges at B's payload
+# pin channels, and the flow was then allowed to end so and skip repair at
+# this stage (runs/r1_route.rst). With the wider pin channels, their soft
+# blockages, the lower placement density and the chains reordered by clock
+# leaf, the stage must route without overflow and repair on its own parasitics.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # The kit has no antenna rules, and the antenna pass after a route that ended
 # with congestion left no routes for the parasitics estimate (EST-0005).

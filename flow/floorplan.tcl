@@ -74,3 +74,28 @@ foreach {side instance} $::floorplan(schedulers) {
   }
   utl::info FLW 903 "region_$side holds $members instances of $instance."
 }
+
+# ----------------------------------------------------------------------------
+# Pin channels
+# ----------------------------------------------------------------------------
+
+# Soft placement blockages keep global placement out of the channel between
+# each scheduler's two macro stacks and out of a strip in front of the east
+# stack's pins, so that the macro pins keep their routing access and the
+# hold buffers on the macro inputs find room there in legalization. In run r1,
+# without them, global routing overflowed on 261 edges in and beside B's pin
+# channel (runs/r1_route.rst).
+set stack_height [expr {3 * [lindex $::floorplan(macro_size) 1]}]
+set macro_width  [lindex $::floorplan(macro_size) 0]
+lassign $::floorplan(stack_x) west_x east_x
+set front [expr {$::floorplan(pin_channel) / 2.0}]
+foreach y0 [list $::floorplan(stack_y_b) $::floorplan(stack_y_a)] {
+  set y1 [expr {$y0 + $stack_height}]
+  foreach {x0 x1} [list [expr {$west_x + $macro_width}] $east_x \
+                        [expr {$east_x + $macro_width}] [expr {$east_x + $macro_width + $front}]] {
+    set blockage [odb::dbBlockage_create $block [::floorplan_dbu $x0] [::floorplan_dbu $y0] \
+      [::floorplan_dbu $x1] [::floorplan_dbu $y1]]
+    $blockage setSoft
+  }
+}
+utl::info FLW 904 "Soft placement blockages over 2 pin channels and 2 pin fronts of each scheduler."

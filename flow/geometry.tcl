@@ -14,7 +14,7 @@
 set ::floorplan(keepout_size)   15.0
 set ::floorplan(strip_width)    10.0
 set ::floorplan(channel_height) 8.0
-set ::floorplan(pin_channel)    6.48
+set ::floorplan(pin_channel)    8.64
 set ::floorplan(macro_gap)      1.08
 set ::floorplan(schedulers)  {a u_sched_a b u_sched_b}
 
