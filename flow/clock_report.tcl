@@ -171,16 +171,30 @@ foreach key [lsort [dict keys $macro_times]] {
 # Port registers against the mean arrival
 # ----------------------------------------------------------------------------
 
-# Registers that a port reaches, or that reach a port, with no register
-# between them
+# Registers that a functional port reaches, or that reach one, with no
+# register between them. The scan ports are left out: scan_en, free in the
+# flow's constraints, reaches every flop, and sign-off holds it at 0 in the
+# functional mode.
+set functional_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
 set port_pins {}
-foreach endpoint [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+foreach endpoint [get_fanout -from $functional_inputs -endpoints_only] {
   set inst_name [get_full_name [$endpoint instance]]
   if {[dict exists $clock_pin_of $inst_name]} {
     dict set port_pins [dict get $clock_pin_of $inst_name] 1
   }
 }
-foreach startpoint [get_fanin -to [all_outputs] -startpoints_only] {
+foreach startpoint [get_fanin -to $functional_outputs -startpoints_only] {
   if {[dict exists $pin_times [get_full_name $startpoint]]} {
     dict set port_pins [get_full_name $startpoint] 1
   }
