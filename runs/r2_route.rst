@@ -1,0 +1,109 @@
+=====================================================
+Run r2: Second full pass, with the fixes from run r1
+=====================================================
+
+Run r2 is the flow variant ``base`` built from commit 995e9be (RTL of commit 3049df0) by
+``make route`` and ``make final`` on an empty build folder, then judged by ``signoff run
+signoff/sched_pair.toml`` and ``scripts/own_checks.py``. It carries the fixes that run r1 called
+for (runs/r1_route.rst):
+
+- the payload macros' pin channels widened from 6.48 to 8.64 um, under soft placement blockages,
+  with a soft strip of 4.32 um in front of each east stack's pins (``flow/floorplan.tcl``);
+- a placement density of 0.60 in place of 0.66;
+- the scan chains reordered by clock leaf after the tree, before timing repair
+  (``flow/scan_restitch.tcl``, called from ``flow/clock_repair.tcl``);
+- global routing without ``-allow_congestion`` and with repair at that stage again.
+
+Placement and scan
+==================
+
+Synthesis gives 78,208 cells and 10,784 um2. Global placement diverged and fell back to its
+snapshot at iteration 383, overflow 0.191 (GPL-0998, GPL-0999), as runs p1 and r1 did. After
+timing-driven placement, resizing and scan:
+
+::
+
+    core             130.25 x 156.06 um (20327 um2)
+    cells            74749 (taps excluded)
+    cell area        10225 um2, macros 1226 um2
+    utilization      56.3%
+    flavours         LVT 27.7%, RVT 53.7%, SLVT 18.6%
+    setup WNS        78.8 ps
+    [INFO FLW-0945] 24 scan chains of 372 to 407 flops.
+    [INFO FLW-0947] Legalization moved 15702 of 78376 cells: 5512.9 um in all, 452.1 um of it flops, 2.21 um at most.
+    [INFO FLW-0948] Cell area 9451.5 um2 before scan and 10194.4 um2 after (+7.9%).
+
+Run r1 had +50.1 ps and moved cells up to 21.49 um in legalization. The picture
+(r2_place.png) shows the pin channels holding only taps, and the logic spread over the regions.
+
+Clock tree
+==========
+
+::
+
+    [INFO FLW-0963] Scan chains reordered by clock leaf: 5797 leaf changes before, 1499 after; 0 buffers removed.
+    [INFO RSZ-0046] Found 6113 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7644 hold buffers.
+    worst slack max 20.95
+    worst slack min 17.54
+
+Hold buffers fell from 10,753 (r1) to 7,644; 5,929 of them still stand on 5,051 QN-to-SI steps
+(counted on ``4_cts.odb``), since with the flow's 20 ps hold margin even a step inside one leaf
+is shorter than SI's hold time plus the margin. Cells after the tree: 84,313 (taps excluded;
+r1 87,622).
+
+Insertion delay per region after the tree (``cts_clock.txt``, placement parasitics):
+
+==================  =========  ===========  =========  ===========
+core_clk insertion  slow mean  slow spread  fast mean  fast spread
+==================  =========  ===========  =========  ===========
+A                   390.4 ps   60.2 ps      231.3 ps   40.0 ps
+B                   387.7 ps   74.8 ps      230.3 ps   47.6 ps
+shared              412.8 ps   23.2 ps      248.7 ps   20.2 ps
+ring_clk            201.6 ps   17.4 ps      112.9 ps   12.7 ps
+==================  =========  ===========  =========  ===========
+
+The payload macros' clocks arrive 6 to 59 ps before their region's mean at SS. The clock report
+now counts the registers of the functional ports only (308 on core_clk, 44 on ring_clk); the
+worst lies 38.7 ps after the core clock's mean at SS.
+
+Global routing
+==============
+
+The route ended without overflow after four extra iterations, on 37% of the resources (r1: 261
+edges, 42%):
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              475429        265735           55.89%             0 /  0 /  0
+    M3              672872        323031           48.01%             0 /  0 /  0
+    M4              516574        240162           46.49%             0 /  0 /  0
+    M5              505945         99534           19.67%             0 /  0 /  0
+    M6              337330        117195           34.74%             0 /  0 /  0
+    M7              340708          6922            2.03%             0 /  0 /  0
+    Total          2848858       1052579           36.95%             0 /  0 /  0
+
+The picture (r2_congestion.png) shows the pin channels under 50% and the peaks, 80 to 100%, in
+the middle of each region where the pick logic lies. Repair on global-route parasitics took
+setup from -36.9 to +3.6 ps (20 endpoints, six Vt swaps) and hold from -6.3 ps against the 20 ps
+margin to above it. The stage took 29 minutes. Timing after repair (``grt_clock.txt``):
+
+=============  ==========  ==========  =========  =========
+Corner         Setup WNS   Setup TNS   Hold WNS   Hold TNS
+=============  ==========  ==========  =========  =========
+slow           +3.6 ps     0           +25.3 ps   0
+fast           +341.3 ps   0           +9.0 ps    0
+=============  ==========  ==========  =========  =========
+
+==================  =========  ===========  =========  ===========
+core_clk insertion  slow mean  slow spread  fast mean  fast spread
+==================  =========  ===========  =========  ===========
+A                   405.6 ps   81.1 ps      241.8 ps   42.7 ps
+B                   403.4 ps   76.8 ps      241.4 ps   45.2 ps
+shared              426.6 ps   28.0 ps      258.3 ps   24.9 ps
+==================  =========  ===========  =========  ===========
+
+B's spread is 76.8 ps where r1 had 300.6 ps. The worst setup path ends at a write-queue entry's
+clock gate enable (``u_sched_a/u_write_queue/g_entry[8].u_entry_gate/u_cell/ENA``, +3.6 ps),
+then the row-hit and ACT-candidate registers of the queues (+9 to +20 ps).
