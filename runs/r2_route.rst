@@ -2,7 +2,7 @@
 Run r2: Second full pass, with the fixes from run r1
 =====================================================
 
-Run r2 is the flow variant ``base`` built from commit 995e9be (RTL of commit 3049df0) by
+Run r2 is the flow variant ``base`` built from commit 3622837 (RTL of commit 3049df0) by
 ``make route`` and ``make final`` on an empty build folder, then judged by ``signoff run
 signoff/sched_pair.toml`` and ``scripts/own_checks.py``. It carries the fixes that run r1 called
 for (runs/r1_route.rst):

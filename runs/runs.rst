@@ -37,5 +37,5 @@ Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of 
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
 p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
 (the first full pass, with scan, built from commit c5e104f), r2_route.rst (the second
-full pass, built from commit 995e9be) and p5_ci.rst (the test command on a
+full pass, built from commit 3622837) and p5_ci.rst (the test command on a
 clean checkout of commit 6c4a7a4).
