@@ -534,13 +534,17 @@ adds on an instance's nets join that instance's region before each legalization.
 7.3 Macro stacks
 ----------------
 
-Each scheduler's six macros stand in two stacks of three, the read-queue stack at x = 16.42 um and
-the write-queue stack at x = 29.38 um. Each macro is 6.08 x 16.8 um, and a stack with two gaps of
-1.08 um is 52.56 um tall, so it fits in region B's 74.52 um and leaves room above it. The stacks
-stand east of the keep-out's 15 um, so B's start at the die's south edge and A's mirror them at
-the north edge. Every macro is placed MY, so its M4 pins face west. The pin channel between the
-two stacks is 6.88 um and the channel west of the read stack is 6.38 um, both above the 5 um
-needed for access and hold buffers.
+Each scheduler's six macros stand in two stacks of three, the read-queue stack at x = 16.416 um
+and the write-queue stack at x = 31.536 um (run r2, ``flow/geometry.tcl``). Each macro is 6.08 x
+16.8 um, and the three of a stack abut, so a stack is 50.4 um tall and fits in region B's height
+below the channel. The stacks stand east of the keep-out's 15 um, so B's start at the core's
+south edge and A's mirror them at the north edge. Every macro is placed MY, so its M4 pins lie on
+its east edge: the read stack's pins face the 9.04 um pin channel between the stacks, and the
+write stack's pins face the region's logic. The channel is set to at least 8.64 um and lies
+under a soft placement blockage, as does a strip of 4.32 um in front of the write stack's pins,
+so that global placement leaves them to the macro pins' wiring and legalization puts only hold
+and repair buffers there. Both are above the 5 um needed for access and hold buffers. With a
+channel of 6.48 um and no blockage, run r1's global routing overflowed there on 261 edges.
 
 7.4 Power grid and routing
 --------------------------
@@ -571,6 +575,11 @@ synchronizer's first stage is followed in its chain by its own second stage, and
 or ends on the pair. SDFH has only a QN output, so a chain of odd length inverts. ``scan_en``
 drives every SE pin and, from the RTL, the test enable of every clock gate. A buffer drives each
 ``scan_out`` port. Chain 23 (the ring) shifts on ring_clk, every other chain on core_clk.
+
+After the tree, ``flow/scan_restitch.tcl`` reorders the flops of each chain so that those on one
+clock leaf follow each other; each chain keeps its flops, its ports and its ends, and the
+synchronizer pairs stay together and off the ends. In run r2 this took the leaf changes along the
+chains from 5,797 to 1,499 and the hold buffers after the tree from run r1's 10,753 to 7,644.
 
 The flow times ``constraints/flow.sdc``: the functional constraints with ``scan_en`` free and held
 to 4 ns, so the shift paths from each QN to the next SI are repaired for hold with the functional
