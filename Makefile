@@ -69,8 +69,12 @@ $(FLOW_REPORTS)/cts_clock.txt: $(FLOW_RESULTS)/4_cts.odb flow/clock_report.tcl
 grt: cts
 	$(FLOW_CORNERS) grt
 
-# Detailed routing, fill, the final report and the GDS
-FLOW_ROUTE = $(FLOW_CMD) NUM_CORES=12 CORNERS='slow fast'
+# Detailed routing, fill, the final report and the GDS. ROUTE_PASSES=N stops
+# detailed routing after its first N passes, with the violations left, for a
+# trial through GDS and sign-off; unset, the router runs to its own end.
+ROUTE_PASSES ?=
+FLOW_ROUTE = $(FLOW_CMD) NUM_CORES=12 CORNERS='slow fast' \
+  $(if $(ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(ROUTE_PASSES))
 
 .PHONY: route final final-reports
 

@@ -107,3 +107,26 @@ shared              426.6 ps   28.0 ps      258.3 ps   24.9 ps
 B's spread is 76.8 ps where r1 had 300.6 ps. The worst setup path ends at a write-queue entry's
 clock gate enable (``u_sched_a/u_write_queue/g_entry[8].u_entry_gate/u_cell/ENA``, +3.6 ps),
 then the row-hit and ACT-candidate registers of the queues (+9 to +20 ps).
+
+Detailed routing
+================
+
+Detailed routing started on 12 threads from that global route. Its first pass took 49 minutes
+and ended with 51,600 violations, most of them on M2:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 51600.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      2      0      0      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0      0    928      0    440      0     63      0     15      0
+    EOL                  0      0   2840      0    923      0    625      0     68      0     10      0      1
+    Metal Spacing      136      0   1412      0   2965      0   1288      0    217      0     64      0      7
+    Recheck             25      0   5115      0   3817      0   1233      0    220      0     50      0      6
+    Short                0      2   5210    237   1558     48   1291     43    199     12    139      7      3
+    eolKeepOut           0      0  13989      0   3045      0   3002      0    309      0     33      0      3
+
+Run r1, with its 261 overflowing edges, had 33,542 at 80% of the same pass. The second pass had
+reached 20% after 15 minutes. M2 holds 28,568 of the violations; global routing had left M2 at
+56% of its resources and M4 to M7 at 46%, 20%, 35% and 2%, with the stock adjustment of 0.25 on
+every layer, so the lower layers carry the local wires and the pin access together.
