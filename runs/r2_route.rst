@@ -130,3 +130,25 @@ Run r1, with its 261 overflowing edges, had 33,542 at 80% of the same pass. The 
 reached 20% after 15 minutes. M2 holds 28,568 of the violations; global routing had left M2 at
 56% of its resources and M4 to M7 at 46%, 20%, 35% and 2%, with the stock adjustment of 0.25 on
 every layer, so the lower layers carry the local wires and the pin access together.
+
+Trial r3: lower-layer adjustments in global routing
+---------------------------------------------------
+
+Trial r3 repeated global routing from r2's tree (``4_cts.odb``, copied into variant ``r3``)
+with ``flow/grt_layers.tcl`` as PRE_GLOBAL_ROUTE_TCL and adjustments of 0.5 on M2, 0.4 on M3,
+0.3 on M4 and 0.15 on M5 to M7, in place of 0.25 everywhere, beside r2's second routing pass.
+The route did not clear its overflow in 30 extra iterations, then dropped a clock net's
+non-default rule and started another 30:
+
+::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_sched_a/u_bank/g_row\[10\].row_clock
+
+It was stopped there, 38 extra iterations in, and gave no database. Those adjustments take too
+many of the lower layers' tracks for this placement; the hotspots of the pick logic need
+tracks on M2 to M4 as well. The hook stays in the repository, unused by the flow.
+
+r2's second routing pass, at 40% after 31 minutes with 40,638 violations, was stopped too, and
+detailed routing was run again with ``make final ROUTE_PASSES=1``: the first pass alone, its
+violations left in the database, so that the GDS and the full sign-off run show every other
+miss.
