@@ -69,12 +69,13 @@ $(FLOW_REPORTS)/cts_clock.txt: $(FLOW_RESULTS)/4_cts.odb flow/clock_report.tcl
 grt: cts
 	$(FLOW_CORNERS) grt
 
-# Detailed routing, fill, the final report and the GDS. ROUTE_PASSES=N stops
-# detailed routing after its first N passes, with the violations left, for a
-# trial through GDS and sign-off; unset, the router runs to its own end.
-ROUTE_PASSES ?=
+# Detailed routing, fill, the final report and the GDS. ROUTE_LAST_PASS=N
+# stops detailed routing after its pass N, counted from 0 (the router's
+# -droute_end_iter: with 1 it went on into pass 1), with the violations left,
+# for a trial through GDS and sign-off; unset, the router runs to its own end.
+ROUTE_LAST_PASS ?=
 FLOW_ROUTE = $(FLOW_CMD) NUM_CORES=12 CORNERS='slow fast' \
-  $(if $(ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(ROUTE_PASSES))
+  $(if $(ROUTE_LAST_PASS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS))
 
 .PHONY: route final final-reports
 

@@ -52,6 +52,9 @@ Hold buffers fell from 10,753 (r1) to 7,644; 5,929 of them still stand on 5,051 
 is shorter than SI's hold time plus the margin. Cells after the tree: 84,313 (taps excluded;
 r1 87,622).
 
+``scripts/scan_shift_sim.py`` on the netlist written from the global-routed database, with the
+reordered chain list: ``SCAN SHIFT PASS: 24 chains, 9515 flops, 830 shift cycles`` (4.5 min).
+
 Insertion delay per region after the tree (``cts_clock.txt``, placement parasitics):
 
 ==================  =========  ===========  =========  ===========

@@ -26,6 +26,7 @@ r1    3049df0      20          DRT (2)    n/a       n/a     n/a    n/a       n/a
 r2    3049df0      20          placement  +78.8     0       n/a    n/a       n/a  74,749  11,451
 r2    3049df0      20          CTS        +21.0     0       +17.5  n/a       n/a  84,313  n/a
 r2    3049df0      20          GRT        +3.6      0       +9.0   0         n/a  84,701  n/a
+r2    3049df0      20          DRT (3)    n/a       n/a     n/a    n/a       n/a  n/a     n/a
 ====  ===========  ==========  =========  ========  ======  =====  ========  ===  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -33,9 +34,13 @@ at a depth of 32 and cannot be rebuilt from a commit.
 
 (2) Stopped at 80% of the first detailed-routing pass with 33,542 violations (runs/r1_route.rst).
 
+(3) 51,600 violations after the first detailed-routing pass; stopped in the second pass at 40%
+with 40,638 (runs/r2_route.rst).
+
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
 p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
 (the first full pass, with scan, built from commit c5e104f), r2_route.rst (the second
-full pass, built from commit 3622837) and p5_ci.rst (the test command on a
-clean checkout of commit 6c4a7a4).
+full pass, built from commit 3622837, with trial r3), p5_ci.rst (the test command on a
+clean checkout of commit 6c4a7a4) and p6_ci.rst (the test command on a clean checkout of
+commit 9c0b99f).

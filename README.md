@@ -8,39 +8,41 @@ command buses at a 1:4 ratio. Instance B runs exactly two cycles behind A, and a
 comparator raises a dual-rail fault pair to the safety island within one cycle of a divergent
 command of B. Timing parameters and the error log sit in a register ring on its own 50 MHz clock.
 
-<img src="runs/p5_place.png" width="360" alt="Placed sched_pair with scan, run p5">
+<img src="runs/r2_place.png" width="360" alt="Placed sched_pair with scan, run r2">
 
-*Run p5, placed with full scan: region A north, region B south, the comparator in the channel
-between them, the shared logic in the west strip, each scheduler's six SRAMs in two stacks and the
-keep-out at the south-west corner.*
+*Run r2, placed with full scan: region A north, region B south, the comparator in the channel
+between them, the shared logic in the west strip, each scheduler's six SRAMs in two stacks with
+the pin channel between them kept free, and the keep-out at the south-west corner.*
 
 ## Targets and results
 
-Figures come from the commits and runs named in the last column. Run r1 is the first pass
-through scan, the clock tree and routing, built from commit c5e104f (RTL of commit 3049df0); its
-record is runs/r1_route.rst. Run p5 is the test command on a clean checkout of commit 6c4a7a4
-(runs/p5_ci.rst); its placement differs from r1's after func.sdc's scan-port budgets changed, so
-r1's placement figures cannot be rebuilt from the current commit. Every figure through the SRAMs rests on their typical-only Liberty
-view with a 10% derate.
+Figures come from the runs named in the last column. Run r2 is the second pass through scan, the
+clock tree and routing, built from commit 3622837 (RTL of commit 3049df0); its record is
+runs/r2_route.rst, and run r1's is runs/r1_route.rst. Run p5 is the test command on a clean
+checkout of commit 6c4a7a4 (runs/p5_ci.rst), and the same test command passed again on a clean
+checkout of commit 9c0b99f in 49 minutes (run p6, runs/p6_ci.rst). Every figure through the SRAMs rests on their
+typical-only Liberty view with a 10% derate. No figure here is sign-off's: no full `signoff run`
+has been made yet.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | +12.5 ps after the tree; -308.3 ps on global-route parasitics | run r1, open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +17.5 ps after the tree (10,753 hold buffers); -194.9 ps at SS and -144.0 ps at FF on global-route parasitics | run r1, open |
-| Eligibility reserve for the ECO | about 40 ps | +50.1 ps (r1) and +85.6 ps (p5) placed with scan, ideal clocks | runs r1, p5 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | +21.0 ps after the tree; +3.6 ps on global-route parasitics after repair | run r2, open until routed and extracted |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +17.5 ps after the tree (7,644 hold buffers); +9.0 ps at FF on global-route parasitics | run r2, open until routed and extracted |
+| Eligibility reserve for the ECO | about 40 ps | +78.8 ps placed with scan, ideal clocks | run r2 |
 | Row-hit throughput per sub-channel | 28.8 GB/s | 28.803 GB/s (A and B) | bench run workload |
-| Placed cells | about 52,000; at most 104,000 | 74,939 placed with scan; 87,622 after the tree | run r1 |
-| SLVT share | at most 25% | 17.6% placed | run r1, check_floorplan.py |
-| Outline | about 1.2:1, 54% start | 130.25 x 156.06 um (1.198), 54.3% start | run r1, check_floorplan.py |
-| Keep-out | 15 x 15 um south-west | placement and M1-M7 routing blockage, empty | run r1, check_floorplan.py |
-| Region channel | at least 4 um, shared logic only | 8.10 um | run r1, check_floorplan.py |
+| Placed cells | about 52,000; at most 104,000 | 74,749 placed with scan; 84,313 after the tree; 84,701 after global routing | run r2 |
+| SLVT share | at most 25% | 17.7% of all cells placed (18.6% without taps) | run p6, check_floorplan.py |
+| Outline | about 1.2:1, 54% start | 130.25 x 156.06 um (1.198), 54.3% start | run r2 |
+| Keep-out | 15 x 15 um south-west | placement and M1-M7 routing blockage, empty | run p6, check_floorplan.py |
+| Region channel | at least 4 um, shared logic only | 8.10 um, no scheduler cell in it | run p6, check_floorplan.py |
 | Layers | M1 to M7 | M2 to M7 signal, M7 top supply | flow/config.mk |
-| Global routing | no overflow | 261 overflowing edges at B's payload pin channels; B's clock spread 300.6 ps at SS | run r1, open |
-| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; SRAMs 18 to 59 ps before their region's mean | run r1 |
+| Global routing | no overflow | 0 overflowing edges, 37% of resources, M2 at 56% | run r2 |
+| Detailed routing | no violation | 51,600 violations after the first pass (28,568 on M2); not run to its end | run r2, open |
+| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; SRAMs 6 to 59 ps before their region's mean; B's spread 76.8 ps on global-route parasitics (r1: 300.6 ps) | run r2 |
 | Fault detection | within 6 cycles of B's command | at most 1 cycle, 339 faults, none missed | make fault-inject |
-| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops; shift simulation passes on the placed netlist | run r1 |
+| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops, reordered by clock leaf after the tree; shift simulation passes on the netlist after global routing | run r2 |
 | No unknown control output after reset | none | none from core cycle 6 | scripts/four_state_sim.py |
-| Logic checks | structure, crossings, equivalence, RTL | pass on the scanned placement and the synthesized netlist | signoff --only, runs/r1_route.rst |
+| Logic checks | structure, crossings, equivalence, RTL | pass on r1's scanned placement and synthesized netlist | signoff --only, runs/r1_route.rst |
 | IR drop | 2% per rail at 1.5 mW per SRAM | not yet measured | open |
 | Line and branch coverage | 90% | 99.5% lines, 98.9% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | signoff mutants |
@@ -54,28 +56,30 @@ Closed: the specification and interface, the design review table (R1 to R12, S1 
 models' findings M1 to M3), the two Murphi protocol models, the reference model, the full RTL at
 READ_DEPTH 20, the testbench (twelve runs that pass with BENCH PASS against the model's traces),
 the fault-injection testbench, the four-state check, the constraints of both modes, the flow
-through placement with full scan, and the clock tree to the plan. On run r1's scanned
-placement, signoff's structure, crossings, equiv and gatesim checks pass, and rtl and equiv pass
-on the synthesized netlist.
+through placement with full scan, the clock tree to the plan, and global routing without
+overflow with setup and hold met on its parasitics (run r2). On run r1's scanned placement,
+signoff's structure, crossings, equiv and gatesim checks pass, and rtl and equiv pass on the
+synthesized netlist.
 
 Open: detailed routing, GDS and the full `signoff run`, hold and setup after routing, power and
-IR drop, DRC and LVS. Run r1's detailed routing was stopped at 80% of its first pass with 33,542
-violations (runs/r1_route.rst), so there is no routed database or GDS yet. No full sign-off run
-has been made, so signoff/pending does not exist. Global routing of r1 ends with 261 overflowing edges at B's
-payload pin channels; the flow lets it end so (GLOBAL_ROUTE_ARGS with -allow_congestion,
-flow/grt_setup.tcl), skips repair at that stage and leaves the repair made after the tree in
-place. The design is not signed off, and the read starvation cap ECO has not started.
+IR drop, DRC and LVS. Run r2's detailed routing ended its first pass with 51,600 violations,
+28,568 of them on M2, after 49 minutes on 12 threads, and its second pass, at 40% after 31
+minutes, had 40,638; it was stopped, so there is no routed database or GDS yet
+(runs/r2_route.rst). No full sign-off run has been made, so signoff/pending does not exist.
+The design is not signed off, and the read starvation cap ECO has not started.
 
-Known weaknesses: in run r1, 9,287 of the 10,753 hold buffers sit between neighbouring flops of a
-chain that hang on different clock leaves; `flow/scan_restitch.tcl` reorders the chains by leaf
-(5,801 leaf changes down to 1,532 on r1's tree, shift simulation passing) but the flow does not
-call it yet. The scan hook reports port registers counting scan_en and the chain ends, so its
-port-register figure is not signoff's. Three mutants survive (a write-queue count bit that only
-a decrement below zero would set, a payload correction term that only a payload bit error
-reaches, which no port can cause, and a refresh tick line into B that the 2-of-3 vote masks by
-design). A row-miss read can wait without limit behind a stream of row hits to its bank, which
-the starvation cap ECO addresses. The placed cell count is 1.4 times the plan's estimate
-(doc/specification.rst, section 7.1). Global placement runs without routability driving.
+Trial r3 (global routing with lower-layer adjustments of 0.5, 0.4 and 0.3 on M2 to M4) did not
+clear its overflow and was stopped (runs/r2_route.rst).
+
+Known weaknesses: 5,929 of run r2's 7,644 hold buffers after the tree still stand between a
+flop's QN and the next flop's SI, since with the flow's 20 ps hold margin even a step inside one
+clock leaf needs padding. Global placement diverges and falls back to its best snapshot at an overflow of about 0.19
+in every run so far, and runs without routability driving. Three mutants survive (a write-queue
+count bit that only a decrement below zero would set, a payload correction term that only a
+payload bit error reaches, which no port can cause, and a refresh tick line into B that the
+2-of-3 vote masks by design). A row-miss read can wait without limit behind a stream of row hits
+to its bank, which the starvation cap ECO addresses. The placed cell count is 1.4 times the
+plan's estimate (doc/specification.rst, section 7.1).
 
 ## Use
 
