@@ -152,6 +152,9 @@ many of the lower layers' tracks for this placement; the hotspots of the pick lo
 tracks on M2 to M4 as well. The hook stays in the repository, unused by the flow.
 
 r2's second routing pass, at 40% after 31 minutes with 40,638 violations, was stopped too, and
-detailed routing was run again with ``make final ROUTE_PASSES=1``: the first pass alone, its
-violations left in the database, so that the GDS and the full sign-off run show every other
-miss.
+detailed routing was run again with DETAILED_ROUTE_END_ITERATION = 1, meant to stop after the
+first pass so that a GDS and a full sign-off run would show every other miss. The first pass
+repeated r2's exactly (51,600 violations, 12 threads), but the router went on into a second
+pass: its end iteration counts from 0. That pass could not have ended in time for a sign-off run
+in the same session, and was stopped. The Makefile's ROUTE_LAST_PASS now names the router's last
+pass as it counts it.
