@@ -158,3 +158,83 @@ repeated r2's exactly (51,600 violations, 12 threads), but the router went on in
 pass: its end iteration counts from 0. That pass could not have ended in time for a sign-off run
 in the same session, and was stopped. The Makefile's ROUTE_LAST_PASS now names the router's last
 pass as it counts it.
+
+Trial r4: cell padding
+----------------------
+
+Trial r4 placed r2's floorplan again with one site of padding on each side of every cell in
+global and detailed placement (CELL_PAD_IN_SITES_GLOBAL_PLACEMENT and
+CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1) and a density of 0.65, so that detailed routing would find
+a free track beside each cell's M2 pins. Global placement ended as r2's did (fell back to
+iteration 382, overflow 0.193; placement area with padding 12,819.9 um2). Detailed placement
+then failed on the padding check:
+
+::
+
+    [INFO DPL-0312] Found 9 edge spacing violations and 0 padding violations.
+    [WARNING DPL-0011] Padding check failed (10).
+     u_refresh/g_copy\[0\].timer\[7\]$_SDFF_PP1_
+     u_ring/_1426_
+     u_sched_b/u_decode/_1812_
+     u_sched_b/u_payload/_2011_
+     u_skew/_296_
+     ...
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Seven of the ten cells are shared logic in the west strip, which holds the request registers,
+the skew delay and the ring at a higher density than the regions, so padding there does not
+fit. Padding in global placement alone, or padding only the scheduler cells, would avoid that.
+
+Trial r5: milder lower-layer adjustments
+----------------------------------------
+
+Trial r5 repeated global routing from r2's tree with adjustments of 0.35 on M2 and 0.30 on M3
+(0.25 on the others). It needed 15 extra iterations (r2: 4) and then ended without overflow:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              397573        238663           60.03%             0 /  0 /  0
+    M3              620629        327685           52.80%             0 /  0 /  0
+    M4              516574        264110           51.13%             0 /  0 /  0
+    M5              505945        126898           25.08%             0 /  0 /  0
+    M6              337330        118311           35.07%             0 /  0 /  0
+    M7              340708         12041            3.53%             0 /  0 /  0
+    Total          2718759       1087708           40.01%             0 /  0 /  0
+
+M2's demand fell by 10% (265,735 to 238,663) and M4's and M5's rose by 10% and 27%; the total
+rose by 3%. Even these mild adjustments leave the route near its limit in the hotspots, so the
+layers alone cannot take the M2 load off: the pick logic's wiring per unit area has to fall,
+which is the placement's to do.
+
+Trials r6, g2 and g6: padding in global placement only
+------------------------------------------------------
+
+Trial r6 placed r2's floorplan again with one site of padding on each side of every cell in
+global placement only (CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1, density 0.65), so that global
+placement spreads the cells by their padded width and detailed placement keeps the gaps where it
+can. It legalized (``FLW-0947 Legalization moved 16414 of 78436 cells ... 5.08 um at most``) and
+ended at +59.0 ps with 74,808 cells (r2: +78.8 ps, 74,749).
+
+To compare the two placements' routing demand without the tree, each placed database was routed
+globally as it stands, with no repair (g2 from r2's, g6 from r6's):
+
+G6_TABLE
+
+The congestion picture of g2 shows the same hotspots as r2's after the tree, in the middle and
+the east of each region, so they come from the placement of the logic and not from the hold
+buffers. On r2's placed database, the cells within 8 um of each hotspot's centre belong to the
+queues:
+
+::
+
+    A_middle (70,130) 1327 cells: u_sched_a/u_read_queue 1266, u_sched_a/u_pick 22
+    A_east (109,127) 1377 cells: u_sched_a/u_write_queue 1315, u_sched_a/u_bank 30
+    B_middle (72,30) 1462 cells: u_sched_b/u_read_queue 1453
+    B_east (104,40) 1349 cells: u_sched_b/u_write_queue 773, u_sched_b/u_bank 540
+
+That is 5.2 to 5.7 cells per um2, against 4.4 over a whole region: the queues' per-entry
+candidate logic (row hit, ACT and PRE candidates, eligibility) is small, dense and richly
+connected, and global placement packs it to the density target while its wiring needs more.
+The next placement gives the queue modules' cells padding of their own before global placement,
+so that their area, and not the whole region's, opens up.

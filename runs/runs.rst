@@ -27,6 +27,10 @@ r2    3049df0      20          placement  +78.8     0       n/a    n/a       n/a
 r2    3049df0      20          CTS        +21.0     0       +17.5  n/a       n/a  84,313  n/a
 r2    3049df0      20          GRT        +3.6      0       +9.0   0         n/a  84,701  n/a
 r2    3049df0      20          DRT (3)    n/a       n/a     n/a    n/a       n/a  n/a     n/a
+r3    3049df0      20          GRT (4)    n/a       n/a     n/a    n/a       n/a  n/a     n/a
+r4    3049df0      20          place (5)  n/a       n/a     n/a    n/a       n/a  n/a     n/a
+r5    3049df0      20          GRT        +2.6      0       +19.7  0         n/a  n/a     n/a
+r6    3049df0      20          placement  +59.0     0       n/a    n/a       n/a  74,808  11,455
 ====  ===========  ==========  =========  ========  ======  =====  ========  ===  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -36,6 +40,12 @@ at a depth of 32 and cannot be rebuilt from a commit.
 
 (3) 51,600 violations after the first detailed-routing pass; stopped in the second pass at 40%
 with 40,638 (runs/r2_route.rst).
+
+(4) Global routing from r2's tree with adjustments of 0.5, 0.4 and 0.3 on M2 to M4; stopped with
+overflow after 38 extra iterations. r5 is the same with 0.35 and 0.30 on M2 and M3.
+
+(5) One site of padding on every cell; detailed placement failed (DPL-0033) on ten cells. r6
+pads in global placement only. Trials r3 to r6 are recorded in r2_route.rst.
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of

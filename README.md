@@ -68,8 +68,14 @@ minutes, had 40,638; it was stopped, so there is no routed database or GDS yet
 (runs/r2_route.rst). No full sign-off run has been made, so signoff/pending does not exist.
 The design is not signed off, and the read starvation cap ECO has not started.
 
-Trial r3 (global routing with lower-layer adjustments of 0.5, 0.4 and 0.3 on M2 to M4) did not
-clear its overflow and was stopped (runs/r2_route.rst).
+The cause lies in the placement (runs/r2_route.rst): the routing hotspots sit over the read
+and write queues of each scheduler, whose cells stand at 5.2 to 5.7 per um2 against 4.4 over a
+region, and they are there before the tree too. Trials judged at global routing or placement:
+lower-layer adjustments of 0.5, 0.4 and 0.3 on M2 to M4 (r3) did not clear the overflow; 0.35
+and 0.30 on M2 and M3 (r5) cleared it and took 10% of M2's demand off; one site of padding on
+every cell in global and detailed placement (r4) failed legalization in the shared strip; padding
+in global placement alone (r6) legalized at +59.0 ps. The next placement pads the queue modules'
+cells alone.
 
 Known weaknesses: 5,929 of run r2's 7,644 hold buffers after the tree still stand between a
 flop's QN and the next flop's SI, since with the flow's 20 ps hold margin even a step inside one
