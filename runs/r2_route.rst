@@ -219,7 +219,16 @@ ended at +59.0 ps with 74,808 cells (r2: +78.8 ps, 74,749).
 To compare the two placements' routing demand without the tree, each placed database was routed
 globally as it stands, with no repair (g2 from r2's, g6 from r6's):
 
-G6_TABLE
+======  ============  ==========  ==========  ==========  ===========  =================
+Trial   M2 usage      M3 usage    M4 usage    Total       Wirelength   Extra iterations
+======  ============  ==========  ==========  ==========  ===========  =================
+g2      53.76%        42.84%      43.01%      33.45%      701,575 um   1
+g6      54.16%        43.76%      43.32%      33.87%      708,919 um   1
+======  ============  ==========  ==========  ==========  ===========  =================
+
+Both end without overflow (pictures g2_congestion.png and g6_congestion.png). Padding in global placement gave 1% more wire and left the hotspots
+where they were, and the channel between the regions took more demand; it does not help, and
+r6's placement also lost 20 ps of slack.
 
 The congestion picture of g2 shows the same hotspots as r2's after the tree, in the middle and
 the east of each region, so they come from the placement of the logic and not from the hold

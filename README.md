@@ -74,8 +74,8 @@ region, and they are there before the tree too. Trials judged at global routing 
 lower-layer adjustments of 0.5, 0.4 and 0.3 on M2 to M4 (r3) did not clear the overflow; 0.35
 and 0.30 on M2 and M3 (r5) cleared it and took 10% of M2's demand off; one site of padding on
 every cell in global and detailed placement (r4) failed legalization in the shared strip; padding
-in global placement alone (r6) legalized at +59.0 ps. The next placement pads the queue modules'
-cells alone.
+in global placement alone (r6) legalized at +59.0 ps but left the hotspots in place, with 1% more
+wire. The next placement spreads the queue modules' cells alone.
 
 Known weaknesses: 5,929 of run r2's 7,644 hold buffers after the tree still stand between a
 flop's QN and the next flop's SI, since with the flow's 20 ps hold margin even a step inside one
@@ -104,7 +104,7 @@ signoff/pending; own checks use keys without a colon there.
 | `make ci` | the CI checks above |
 | `make synth`, `make floorplan`, `make place` | the flow stages, restartable from the stage that changed |
 | `make cts`, `make grt` | clock tree and global routing at SS and FF |
-| `make route`, `make final` | detailed routing, the final report, GDS and the routed picture |
+| `make route`, `make final` | detailed routing, the final report, GDS and the routed picture; with ROUTE_LAST_PASS=N detailed routing stops after its pass N, counted from 0, violations left |
 | `make signoff` | everything from a clean checkout, the own checks and the full sign-off |
 | `make own-checks` | the own checks on the built database |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
