@@ -155,8 +155,8 @@ r2's second routing pass, at 40% after 31 minutes with 40,638 violations, was st
 detailed routing was run again with DETAILED_ROUTE_END_ITERATION = 1, meant to stop after the
 first pass so that a GDS and a full sign-off run would show every other miss. The first pass
 repeated r2's exactly (51,600 violations, 12 threads), but the router went on into a second
-pass: its end iteration counts from 0. That pass could not have ended in time for a sign-off run
-in the same session, and was stopped. The Makefile's ROUTE_LAST_PASS now names the router's last
+pass: its end iteration counts from 0. At over an hour a pass, it would have left no time for
+the sign-off run that the trial was for, and it was stopped. The Makefile's ROUTE_LAST_PASS now names the router's last
 pass as it counts it.
 
 Trial r4: cell padding
