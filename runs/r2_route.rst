@@ -247,3 +247,116 @@ candidate logic (row hit, ACT and PRE candidates, eligibility) is small, dense a
 connected, and global placement packs it to the density target while its wiring needs more.
 The next placement gives the queue modules' cells padding of their own before global placement,
 so that their area, and not the whole region's, opens up.
+
+First pass to GDS and the full sign-off run
+===========================================
+
+Detailed routing of r2's global route was run again with ``make final ROUTE_LAST_PASS=0``, so
+that the router stopped after its first pass with its violations left, and the flow went on to
+fill, the final report and the GDS. The pass repeated r2's exactly on 12 threads
+(``[INFO DRT-0199] Number of violations = 51600.``); the stage took 70 minutes with pin access,
+at a peak of 28 GB. The flow's final report gives a setup WNS of -10.69 ps (TNS -104.37 ps)
+and 1,314 slew violations, where the global-route stage had none. The picture r2_final.png
+shows the routed layout.
+
+``signoff run signoff/sched_pair.toml --record -j 3`` on that GDS and database took 70 minutes
+and ended ``SIGNOFF FAIL``: 22 checks passed, and routing, drc, lvs, slack, electrical and ir
+failed. Its figures went to runs/signoff.csv. Each miss stands in signoff/pending:
+
+==========  ==================================================================================
+Check       Result
+==========  ==================================================================================
+routing     46,264 router markers in 40 rules (M2: 13,866 end-of-line keep-out, 5,124 shorts),
+            7,203 traced shorts
+drc         1,010 deck markers in 15 rules that stock blocks do not break (M4 spacing and bends)
+lvs         2,493 shorts between nets
+slack       setup in func at SS -10.7 ps on 20 of 19,842 endpoints; hold +1.9 ps at FF
+electrical  slew up to 0.65 ns against 0.32 ns on 1,297 to 1,651 scan enable pins
+ir          3.52% on VDD and 3.21% on VSS at B's first read macro, against 2%
+==========  ==================================================================================
+
+Function, logic, timing corners and parasitics, clocks, constraints, exceptions, power (94.6 mW)
+and the throughput goal passed. Routing, drc and lvs follow from the unfinished route. The other
+three have causes of their own:
+
+- Slew: run r2's scan insertion left the buffer tree on scan_en to the flow's repair, which gave
+  single BUFx24 drivers up to 122 scan enables spread over up to 50 x 40 um. On global-route
+  parasitics they passed; extracted from the route, those nets reach 0.60 ns at SS. The scan
+  insertion now ties each group of at most 24 flops of one region in one 12 x 12 um tile to a
+  BUFx4 of its own and lets the repair buffer the 482 group buffers (``FLW-0953``).
+- IR drop: the VDD and VSS voltage files put 3.1 to 3.5% in the 10 x 15 um beside the keep-out
+  and at most 0.7% anywhere else. The keep-out cuts the M7 straps that cross it, and with a
+  10.8 um pitch the nearest full straps stood 3 um east of B's first read macro, so its 1.5 mW
+  came up through M6 alone. M7 now runs at a 5.4 um pitch (specification 7.4).
+- Hold is met by 1.9 ps at FF with the flow's 20 ps hold margin, so the margin stays; the flow's
+  own estimate after global routing was +9.0 ps.
+
+Trial d1: search and repair on the first pass
+---------------------------------------------
+
+The router's second and third passes reroute every net (its search-and-repair strategy gives
+them the rip-up mode ALL), which took over an hour a pass here. Started again on its own first
+pass, the router takes every routed net as an initial route and runs those passes in its
+incremental mode, which skips routed nets, and goes on with repair where markers remain. Trial
+d1 ran ``detailed_route`` with the flow's arguments on r2's first-pass database in a session of
+its own. Seven minutes into its first pass it stopped:
+
+::
+
+    [ERROR DRT-1231] Pin u_sched_b/u_pick/grant_write_entry\[3\]$_SDFF_PP0_/SI does not have access point
+
+The pin had an access point in the first pass. Rerouting only the nets of such pins, one error
+per 15-minute start, has no known end, so the restart was dropped and the flow keeps the stock
+detailed routing.
+
+Placement density in the regions
+---------------------------------
+
+Global placement reports the fenced regions far above the core's 54%:
+
+::
+
+    [INFO GPL-0015] Region area:                  8892.692 um^2
+    [INFO GPL-0017] Fixed instances area:         2170.700 um^2
+    [INFO GPL-0018] Movable instances area:       4776.199 um^2
+    [INFO GPL-0019] Utilization:                    71.053 %
+
+The schedulers hold 93% of the logic, and the strip and the channel, 12% of the core, hold the
+rest at 29%. The placer therefore raises each region's target density from 0.60 to 0.72
+(``GPL-0110``), so PLACE_DENSITY does not reach the regions at all. In r2 it then diverged
+after its second timing-driven repair and fell back to iteration 383, at an overflow of 0.19
+over the core and 0.23 in the regions, as p1, r1, r4 and r6 fell back at about 0.19:
+
+::
+
+    [WARNING GPL-0323] Divergence detected between consecutive iterations
+    [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
+    [WARNING GPL-0999] Revert to iter:  383 overflow: 0.191 HPWL: 433634152
+
+Legalization packs that overflow where the logic is most connected, which is where the queue
+hotspots and, after the first routing pass, most violations lie: the 13 um columns at x = 65 to
+91 um hold 14,623 of the 40,753 markers that the report lists with a location, 1.8 times the share
+of their area.
+Four placement trials from r2's floorplan, judged by the peak cell density over 6 x 6
+um tiles (first percentile) and by placed timing:
+
+======  ====================================  ===========  =============  ============  ========
+Trial   Global placement                      Converged    Cells per um2  Utilization   WNS (ps)
+======  ====================================  ===========  =============  ============  ========
+r2      timing-driven, step limit 1.05        no (0.19)    6.39           0.84          +78.8
+t1      timing repair not kept (virtual)      yes, 424     5.64           0.79          -403.3
+t2      not timing-driven                     yes, 424     n/a            n/a           n/a
+t3      as r2, no fallback on divergence      no           n/a            n/a           n/a
+t4      as r2, step limit 1.02                yes, 1,150   5.86           0.82          -91.7
+======  ====================================  ===========  =============  ============  ========
+
+t1 converged but kept none of the placer's buffering, and the reset fan-out from the skew delay
+became a chain of ten buffers (-403.3 ps). t2 kept the synthesized buffers, so the regions
+started at 76%; its scan insertion then stopped, since scan_out[0] was driven by a buffer and
+not a tie cell (``FLW-0950``). t3 ran on past the divergence and stopped with ``GPL-0307``
+(overflow low and rising, HPWL much worse), which suggests a smaller step limit. t4, with 1.02,
+converged in 1,150 iterations and 274 s (r2: 279 s), cut the peak density by 8%, and placed at
+-91.7 ps on one pick path (the next at -37.1 ps, TNS -630 ps), which repair after the tree has
+to take back. Routed without a tree or repair, t1's placement needed 2.8% less wire than r2's
+(681,863 um against 701,575, trial g2) at 56.1% on M2 against 53.8%. Run r7 takes t4's setting
+with the scan enable groups and the M7 pitch (runs/r7_route.rst).
