@@ -549,9 +549,14 @@ channel of 6.48 um and no blockage, run r1's global routing overflowed there on 
 7.4 Power grid and routing
 --------------------------
 
-The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's supply pins.
-Each macro gets M5 straps over its M4 supply pins. Signal routing uses M2 to M7. The IR-drop
-limit is the specification's 2% per rail with 1.5 mW per macro.
+The grid uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7 straps that are the
+block's supply pins. Each macro gets M5 straps at a 1.2 um pitch over its M4 supply pins. Signal
+routing uses M2 to M7. The IR-drop limit is the specification's 2% per rail with 1.5 mW per macro.
+
+The keep-out cuts every M7 strap that crosses it. With M7 at a 10.8 um pitch, the nearest full
+straps stood 3 um east of B's first read macro, whose supply then dropped 3.5% on VDD and 3.2% on
+VSS in run r2, against at most 0.7% anywhere else. M7 therefore runs at 5.4 um, which puts a pair
+of straps over each west stack.
 
 7.5 Timing at placement
 -----------------------

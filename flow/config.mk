@@ -78,6 +78,13 @@ export PLACE_DENSITY = 0.60
 # fences and diverged all the same, so congestion is judged at global routing.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# The regions stand at 71% of their free area, so the placer raises their
+# target density to 0.72. With the stock step limit of 1.05 it diverged after
+# its second timing-driven repair and fell back to an overflow of 0.19, which
+# legalization packed into the queues' hotspots (runs/r2_route.rst). At 1.02
+# it takes about three times the iterations and converges.
+export MAX_PLACE_STEP_COEF = 1.02
+
 # Every stage that places or legalizes first sorts new cells into the regions.
 export PRE_GLOBAL_PLACE_TCL             = flow/regions.tcl
 export POST_GLOBAL_PLACE_TCL            = flow/regions.tcl

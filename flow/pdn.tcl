@@ -19,14 +19,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# M7 straps are the block's supply pins.
+# M7 straps are the block's supply pins. At a 10.8 um pitch the keep-out cut
+# the straps nearest B's first read macro short, and that macro's supply
+# dropped 3.5% (run r2), so the pitch is 5.4 um and a pair runs over each
+# west stack.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0     -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0     -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 5.4   -offset 0.300 -spacing 0.072
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4   -offset 0.513 -spacing 0.096
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8  -offset 2.0   -spacing 0.48
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4   -offset 2.0   -spacing 0.48
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

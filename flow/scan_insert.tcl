@@ -309,9 +309,49 @@ if {[llength $enable_loads] == 1 && [regexp {^BUF} [[[[lindex $enable_loads 0] g
 } else {
   utl::error FLW 952 "scan_en drives [llength $enable_loads] pins, not its input buffer alone."
 }
+
+# Each scan enable buffer serves at most 24 flops of one region in one tile
+# of 12 x 12 um. Run r2's repair gave single BUFx24 drivers 120 enables over
+# up to 50 x 40 um, which passed on global-route parasitics and reached a
+# 0.6 ns slew once routed (runs/r2_route.rst).
+set tile      [expr {12 * $dbu}]
+set tile_size 24
+set tiles [dict create]
 foreach name [dict keys $flop_key] {
-  [[$block findInst $name] findITerm SE] connect $scan_enable
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set region [lindex [dict get $flop_key $name] 1]
+  dict lappend tiles [list $region [expr {$x / $tile}] [expr {$y / $tile}]] [list $x $name]
 }
+set enable_master [$db findMaster BUFx4_ASAP7_75t_R]
+set enable_index 0
+foreach key [lsort [dict keys $tiles]] {
+  set members [lsort -integer -index 0 [dict get $tiles $key]]
+  for {set first 0} {$first < [llength $members]} {incr first $tile_size} {
+    set names [lmap member [lrange $members $first [expr {$first + $tile_size - 1}]] {lindex $member 1}]
+    set buffer [odb::dbInst_create $block $enable_master "scan_enable_buffer_$enable_index"]
+    set net    [odb::dbNet_create $block "scan_enable_$enable_index"]
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      [$inst findITerm SE] connect $net
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+    $buffer setPlacementStatus PLACED
+    set group [[$block findInst [lindex $names 0]] getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $buffer
+    }
+    [$buffer findITerm A] connect $scan_enable
+    [$buffer findITerm Y] connect $net
+    incr enable_index
+  }
+}
+utl::info FLW 953 "$enable_index scan enable buffers, at most $tile_size flops each."
 
 set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/scan"}]
 set chain_file [open "$results_dir/scan_chains.txt" w]

@@ -17,17 +17,16 @@ the pin channel between them kept free, and the keep-out at the south-west corne
 ## Targets and results
 
 Figures come from the runs named in the last column. Run r2 is the second pass through scan, the
-clock tree and routing, built from commit 3622837 (RTL of commit 3049df0); its record is
-runs/r2_route.rst, and run r1's is runs/r1_route.rst. Run p5 is the test command on a clean
-checkout of commit 6c4a7a4 (runs/p5_ci.rst), and the same test command passed again on a clean
-checkout of commit 9c0b99f in 49 minutes (run p6, runs/p6_ci.rst). Every figure through the SRAMs rests on their
-typical-only Liberty view with a 10% derate. No figure here is sign-off's: no full `signoff run`
-has been made yet.
+clock tree and routing, built from commit 3622837 (RTL of commit 3049df0); its detailed routing
+was stopped after the first pass, and the full `signoff run` on its GDS ended SIGNOFF FAIL with
+six checks open (signoff/pending, runs/r2_route.rst). Run p6 is the test command on a clean
+checkout of commit 9c0b99f (runs/p6_ci.rst). Every figure through the SRAMs rests on their
+typical-only Liberty view with a 10% derate.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | +21.0 ps after the tree; +3.6 ps on global-route parasitics after repair | run r2, open until routed and extracted |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +17.5 ps after the tree (7,644 hold buffers); +9.0 ps at FF on global-route parasitics | run r2, open until routed and extracted |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | -10.7 ps on 20 of 19,842 endpoints (sign-off, extracted, first routing pass only) | run r2, open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +1.9 ps (sign-off, extracted); 7,644 hold buffers | run r2 |
 | Eligibility reserve for the ECO | about 40 ps | +78.8 ps placed with scan, ideal clocks | run r2 |
 | Row-hit throughput per sub-channel | 28.8 GB/s | 28.803 GB/s (A and B) | bench run workload |
 | Placed cells | about 52,000; at most 104,000 | 74,749 placed with scan; 84,313 after the tree; 84,701 after global routing | run r2 |
@@ -37,13 +36,16 @@ has been made yet.
 | Region channel | at least 4 um, shared logic only | 8.10 um, no scheduler cell in it | run p6, check_floorplan.py |
 | Layers | M1 to M7 | M2 to M7 signal, M7 top supply | flow/config.mk |
 | Global routing | no overflow | 0 overflowing edges, 37% of resources, M2 at 56% | run r2 |
-| Detailed routing | no violation | 51,600 violations after the first pass (28,568 on M2); not run to its end | run r2, open |
-| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; SRAMs 6 to 59 ps before their region's mean; B's spread 76.8 ps on global-route parasitics (r1: 300.6 ps) | run r2 |
+| Detailed routing | no violation | 51,600 violations after the first pass; sign-off's checker 46,264 markers and 7,203 shorts | run r2, open |
+| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; SRAMs 6 to 59 ps before their region's mean; B's spread 76.8 ps on global-route parasitics (r1: 300.6 ps); sign-off's clocks check passes | run r2 |
 | Fault detection | within 6 cycles of B's command | at most 1 cycle, 339 faults, none missed | make fault-inject |
-| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops, reordered by clock leaf after the tree; shift simulation passes on the netlist after global routing | run r2 |
+| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops, reordered by clock leaf after the tree; shift simulation passes on the final netlist | run r2, own checks |
 | No unknown control output after reset | none | none from core cycle 6 | scripts/four_state_sim.py |
-| Logic checks | structure, crossings, equivalence, RTL | pass on r1's scanned placement and synthesized netlist | signoff --only, runs/r1_route.rst |
-| IR drop | 2% per rail at 1.5 mW per SRAM | not yet measured | open |
+| Logic checks | structure, crossings, equivalence, RTL | pass on r2's routed netlist, with gate-level simulation | run r2, sign-off |
+| IR drop | 2% per rail at 1.5 mW per SRAM | 3.52% VDD, 3.21% VSS at B's first read macro; at most 0.7% elsewhere | run r2, open |
+| DRC and LVS | clean | 1,010 deck markers in 15 rules; 2,493 shorts, from the unfinished route | run r2, open |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew up to 0.65 ns against 0.32 ns on 1,297 to 1,651 scan enable pins | run r2, open |
+| Power on the workload | for information | 94.6 mW | run r2, sign-off |
 | Line and branch coverage | 90% | 99.5% lines, 98.9% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | signoff mutants |
 
@@ -56,31 +58,33 @@ Closed: the specification and interface, the design review table (R1 to R12, S1 
 models' findings M1 to M3), the two Murphi protocol models, the reference model, the full RTL at
 READ_DEPTH 20, the testbench (twelve runs that pass with BENCH PASS against the model's traces),
 the fault-injection testbench, the four-state check, the constraints of both modes, the flow
-through placement with full scan, the clock tree to the plan, and global routing without
-overflow with setup and hold met on its parasitics (run r2). On run r1's scanned placement,
-signoff's structure, crossings, equiv and gatesim checks pass, and rtl and equiv pass on the
-synthesized netlist.
+through placement with full scan, the clock tree to the plan, global routing without overflow,
+and a first pass to GDS with the full `signoff run` (run r2). In that run the function and logic
+checks, timing corners and parasitics, clocks, constraints, exceptions, power and the throughput
+goal pass, and so do the own checks (floorplan after placement, tree and routing, scan shift on
+the final netlist, four-state, fault-detection bound).
 
-Open: detailed routing, GDS and the full `signoff run`, hold and setup after routing, power and
-IR drop, DRC and LVS. Run r2's detailed routing ended its first pass with 51,600 violations,
-28,568 of them on M2, after 49 minutes on 12 threads, and its second pass, at 40% after 31
-minutes, had 40,638; it was stopped, so there is no routed database or GDS yet
-(runs/r2_route.rst). No full sign-off run has been made, so signoff/pending does not exist.
-The design is not signed off, and the read starvation cap ECO has not started.
+Open, each with its figure in signoff/pending: routing, drc and lvs, since r2's detailed routing
+was stopped after its first pass (51,600 violations, one pass an hour on 12 threads, and a
+restart of the router's repair on that pass stopped on a pin without access point); setup at
+SS (-10.7 ps on 20 endpoints); slew on the scan enable nets; and IR drop at B's first read macro
+(3.52%). The design is not signed off, and the read starvation cap ECO has not started.
 
-The cause lies in the placement (runs/r2_route.rst): the routing hotspots sit over the read
-and write queues of each scheduler, whose cells stand at 5.2 to 5.7 per um2 against 4.4 over a
-region, and they are there before the tree too. Trials judged at global routing or placement:
-lower-layer adjustments of 0.5, 0.4 and 0.3 on M2 to M4 (r3) did not clear the overflow; 0.35
-and 0.30 on M2 and M3 (r5) cleared it and took 10% of M2's demand off; one site of padding on
-every cell in global and detailed placement (r4) failed legalization in the shared strip; padding
-in global placement alone (r6) legalized at +59.0 ps but left the hotspots in place, with 1% more
-wire. The next placement spreads the queue modules' cells alone.
+Run r2's record (runs/r2_route.rst) gives the causes. The regions hold 93% of the logic at 71%
+of their free area, so global placement raises their density target to 0.72, diverged there in
+every run and fell back to an overflow of 0.19; legalization packed that overflow into the
+queues, where the routing violations are densest. With a step limit of 1.02 global placement converges
+and the peak cell density falls 8% (trial t4, -91.7 ps placed). The scan enables now come from
+one buffer for at most 24 flops in a 12 um tile, and M7 runs at a 5.4 um pitch so that the
+keep-out no longer cuts the straps over B's first read stack. Run r7 carries all three
+(runs/r7_route.rst).
 
 Known weaknesses: 5,929 of run r2's 7,644 hold buffers after the tree still stand between a
 flop's QN and the next flop's SI, since with the flow's 20 ps hold margin even a step inside one
-clock leaf needs padding. Global placement diverges and falls back to its best snapshot at an overflow of about 0.19
-in every run so far, and runs without routability driving. Three mutants survive (a write-queue
+clock leaf needs padding; hold at FF is met by only 1.9 ps with them. Global placement runs
+without routability driving; the step limit that lets it converge costs 170 ps of placed slack
+on the worst pick path (trial t4: -91.7 ps against r2's +78.8 ps), which repair after the tree
+must recover. The scan enable groups and the M7 pitch are untested by a routed run so far. Three mutants survive (a write-queue
 count bit that only a decrement below zero would set, a payload correction term that only a
 payload bit error reaches, which no port can cause, and a refresh tick line into B that the
 2-of-3 vote masks by design). A row-miss read can wait without limit behind a stream of row hits
