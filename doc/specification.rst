@@ -578,7 +578,10 @@ flops (within 10% of each other, under the 700-flop limit). Each group is cut in
 of equal flop count; a chain climbs the west half of its stripe and comes down the east half. A
 synchronizer's first stage is followed in its chain by its own second stage, and no chain starts
 or ends on the pair. SDFH has only a QN output, so a chain of odd length inverts. ``scan_en``
-drives every SE pin and, from the RTL, the test enable of every clock gate. A buffer drives each
+drives, from the RTL, the test enable of every clock gate, and through buffers every SE pin: the
+flops of one region in one 12 x 12 um tile share a BUFx4 per 24 flops (482 buffers), and the
+flow's repair builds the tree above them. Left to the repair alone, single drivers took up to 122
+enables over 50 x 40 um and their slew reached 0.60 ns once routed (run r2). A buffer drives each
 ``scan_out`` port. Chain 23 (the ring) shifts on ring_clk, every other chain on core_clk.
 
 After the tree, ``flow/scan_restitch.tcl`` reorders the flops of each chain so that those on one
