@@ -66,5 +66,5 @@ records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.
 p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
 (the first full pass, with scan, built from commit c5e104f), r2_route.rst (the second
 full pass, built from commit 3622837, with trial r3), p5_ci.rst (the test command on a
-clean checkout of commit 6c4a7a4) and p6_ci.rst (the test command on a clean checkout of
-commit 9c0b99f).
+clean checkout of commit 6c4a7a4) p6_ci.rst (the test command on a clean checkout of
+commit 9c0b99f) and p7_ci.rst (the same on commit 5edd130).
