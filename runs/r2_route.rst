@@ -360,3 +360,50 @@ converged in 1,150 iterations and 274 s (r2: 279 s), cut the peak density by 8%,
 to take back. Routed without a tree or repair, t1's placement needed 2.8% less wire than r2's
 (681,863 um against 701,575, trial g2) at 56.1% on M2 against 53.8%. Run r7 takes t4's setting
 with the scan enable groups and the M7 pitch (runs/r7_route.rst).
+
+Worst paths of the full run
+---------------------------
+
+Setup in func at SS (``timing/func/SS/setup.rpt``), clock tree lines left out. A grant register
+of B's pick fans out through two placement buffers to 70 loads and through a BUFx24 to 102, and
+the AOI211 behind that net sees a 140 ps slew:
+
+::
+
+    Startpoint: u_sched_b/u_pick/grant_bank[2]$_SDFF_PP0_
+    Endpoint: u_sched_b/u_bank/bank_pre[20][0]$_SDFF_PP0_
+    Fanout       Cap      Slew     Delay      Time   Description
+                        0.0193    0.0012    0.4098 ^ u_sched_b/u_pick/grant_bank[2]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+         2    3.4053    0.0491    0.0785    0.4882 v u_sched_b/u_pick/grant_bank[2]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+         8   25.5761    0.1106    0.0560    0.5442 ^ u_sched_b/u_pick/_2788_/Y (INVx4_ASAP7_75t_R)
+        23   31.6326    0.0914    0.0850    0.6292 ^ u_sched_b/u_bank/place5148/Y (BUFx5_ASAP7_75t_L)
+        70   58.7498    0.1359    0.0849    0.7141 ^ u_sched_b/u_bank/place5147/Y (BUFx6f_ASAP7_75t_L)
+        12   22.0722    0.1301    0.1041    0.8182 ^ u_sched_b/u_bank/_09283_/Y (AND2x2_ASAP7_75t_SL)
+        ...
+         2   11.9310    0.0791    0.0590    1.1773 ^ u_sched_b/u_bank/place3305/Y (BUFx2_ASAP7_75t_L)
+       102   88.9791    0.0273    0.0477    1.2250 ^ u_sched_b/u_bank/place3304/Y (BUFx24_ASAP7_75t_L)
+         1    0.6186    0.1404    0.1890    1.4140 v u_sched_b/u_bank/_15272_/Y (AOI211x1_ASAP7_75t_SL)
+         1    0.6434    0.0194    0.0447    1.4588 v u_sched_b/u_bank/_15273_/Y (OR3x1_ASAP7_75t_SL)
+                                            1.4588   data arrival time
+                        0.0160    0.0004    1.4710 ^ u_sched_b/u_bank/bank_pre[20][0]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                                 -0.0350    1.4360   clock uncertainty
+                                  0.0322    1.4682   clock reconvergence pessimism
+                                 -0.0200    1.4481   library setup time
+                                           -0.0107   slack (VIOLATED)
+
+Hold in func at FF (``timing/func/FF/hold.rpt``): a scan input, whose budget follows the tree, to
+the first flop of its chain:
+
+::
+
+    Startpoint: scan_in[20] (input port clocked by core_clk)
+    Endpoint: u_skew/codeword_first[11]$_DFF_P_
+                                  0.0000    0.2158 v input external delay
+         1    0.8770    0.0069    0.0008    0.2166 v scan_in[20] (in)
+         1    0.5165    0.0047    0.0119    0.2285 v hold13745/Y (BUFx2_ASAP7_75t_R)
+         1   25.9778    0.0696    0.0221    0.2507 v scan_in_buffer_20/Y (BUFx2_ASAP7_75t_L)
+                        0.1172    0.0313    0.2819 v u_skew/codeword_first[11]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                        0.0161    0.0036    0.2723 ^ u_skew/codeword_first[11]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0080    0.2803   clock uncertainty
+                                 -0.0003    0.2800   library hold time
+                                            0.0019   slack (MET)

@@ -1,0 +1,60 @@
+====================================================================
+Run r7: Converged global placement, scan enable groups, M7 at 5.4 um
+====================================================================
+
+Run r7 is the flow variant ``base`` built from commit d785238 (RTL of commit 3049df0) by
+``make grt`` and ``make final ROUTE_LAST_PASS=0``, on r2's synthesis and first floorplan steps.
+It carries the three fixes that run r2's full sign-off run called for (runs/r2_route.rst):
+
+- a global placement step limit of 1.02 (MAX_PLACE_STEP_COEF) in place of 1.05, so that the
+  placer converges in the regions instead of falling back to an overflow of 0.19;
+- the scan enables tied in groups of at most 24 flops of one region and one 12 x 12 um tile to
+  a BUFx4 each (``flow/scan_insert.tcl``);
+- M7 straps at a 5.4 um pitch in place of 10.8 um (``flow/pdn.tcl``).
+
+Placement and scan
+==================
+
+Global placement finished both regions at iterations 1,141 and 1,150, as trial t4 did, and the
+placement equals t4's (75,011 cells, taps excluded). Run p7, the test command on a clean checkout
+of commit 5edd130, gives the same placement.
+
+::
+
+    [INFO GPL-1016] Region 'group_a' placement finished at iteration 1141
+    [INFO GPL-1016] Region 'group_b' placement finished at iteration 1150
+    [INFO FLW-0953] 482 scan enable buffers, at most 24 flops each.
+    [INFO FLW-0947] Legalization moved 13236 of 78251 cells: 4232.0 um in all, 371.8 um of it flops, 2.21 um at most.
+    [INFO FLW-0948] Cell area 9439.2 um2 before scan and 10189.7 um2 after (+8.0%).
+
+Over 6 x 6 um tiles, the first percentile of cell density fell from r2's 6.39 to 5.86 cells per
+um2 and from 0.84 to 0.82 of the area. The placed setup WNS is -91.7 ps (TNS -629.8 ps), on
+``u_sched_a/u_pick/grant_index[4]``; the next endpoints, queue row hits, miss by 37 ps and less.
+r2 placed at +78.8 ps.
+
+Clock tree and global routing
+=============================
+
+==============================  ==============  ==============
+Figure                          r2              r7
+==============================  ==============  ==============
+Leaf changes along the chains   5,797 to 1,499  6,041 to 1,536
+Hold buffers after the tree     7,644           7,590
+Cells after the tree            84,313          84,544
+Setup WNS after the tree, SS    +21.0 ps        +0.9 ps
+Hold WNS after the tree, FF     +17.5 ps        +18.5 ps
+Cells after global routing      84,701          84,699
+Extra iterations to clear       4               7
+Resource usage                  36.95%          41.62%
+M2, M3, M4 usage                56%, 48%, 46%   57%, 54%, 47%
+Setup WNS after repair, SS      +3.6 ps         +0.9 ps
+Hold WNS after repair, FF       +9.0 ps         +17.8 ps
+==============================  ==============  ==============
+
+With the built tree and its repair (25 resizes, 19 of them to a lower threshold, and 4 buffers),
+the placed -91.7 ps became +0.9 ps. The global route ends without overflow, on 11% more demand
+than r2's; M7 lost 12% of its resources to the denser straps and carries 6.6% of its tracks. The
+congestion picture (r7_congestion.png, beside r2_congestion.png) shows the middle of each region
+below r2's peaks and the demand spread more evenly over the regions; the strip's end at the
+channel, where core_clk enters and the shared logic sits, is dense in both. B's second write
+macro is clocked 84.6 ps before its region's mean at SS (r2: at most 59 ps before).
