@@ -58,3 +58,40 @@ congestion picture (r7_congestion.png, beside r2_congestion.png) shows the middl
 below r2's peaks and the demand spread more evenly over the regions; the strip's end at the
 channel, where core_clk enters and the shared logic sits, is dense in both. B's second write
 macro is clocked 84.6 ps before its region's mean at SS (r2: at most 59 ps before).
+
+First routing pass and the final report
+=======================================
+
+As in r2's full pass, detailed routing stopped after its first pass (``make final
+ROUTE_LAST_PASS=0``, 12 threads), and the flow went on to fill, the final report and the GDS:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 44613.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    642      0    327      0     73      0     16      0
+    EOL                  0      0   2769      0    786      0    417      0     29      0      7      0      0
+    Metal Spacing      133      0   1285      0   2870      0    919      0    189      0     66      0     15
+    Recheck             14      0   4302      0   3085      0    943      0    170      0     22      0      2
+    Short                0      1   4557    181   1377     48    903     26    184     10    136      1      6
+    eolKeepOut           0      0  13260      0   2659      0   1999      0    156      0     27      0      0
+    [INFO DRT-0267] cpu time = 08:54:35, elapsed time = 00:47:35, memory = 24303.73 (MB), peak = 26947.53 (MB)
+
+==================================  ==============  ==============
+Figure                              r2              r7
+==================================  ==============  ==============
+Violations after the first pass     51,600          44,613
+of them on M2                       28,568          26,173
+Time of the first pass              49 to 58 min    47.6 min
+Setup WNS, flow's final report      -10.69 ps       -75.52 ps
+Setup TNS, flow's final report      -104.37 ps      -5,637.65 ps
+Slew violations, final report       1,314           420
+==================================  ==============  ==============
+
+The converged placement took 13.5% of the violations off the first pass and 8% off M2, so
+detailed routing still needs its later passes. Timing on the first pass's wires is worse: the
+worst path runs from A's pick grant (``u_sched_a/u_pick/grant_bank[4]``) through four
+placement buffers of A's bank to a row clock gate's enable, with wire delays of 47 and 91 ps and
+slews up to 306 ps, since the pick and bank logic now lie further apart. The global-route
+estimate for the same design was +0.9 ps, so part of the loss is the first pass's detours, which
+later passes shorten. The picture r7_final.png shows the routed layout.

@@ -8,34 +8,38 @@ overflow and DRC are given once a run reaches the stage that measures them. Plac
 ideal clocks and placement parasitics. The SRAM Liberty is a typical view only, so every timing
 figure through the macros is an estimate.
 
-===  ==========  ==========  =========  ========  =======  ======  ========  ===  ======  ==========
-Run  RTL commit  READ_DEPTH  Stage      WNS (ps)  TNS      Hold    Overflow  DRC  Cells   Area (um2)
-===  ==========  ==========  =========  ========  =======  ======  ========  ===  ======  ==========
-s1   none (1)    32          synthesis  n/a       n/a      n/a     n/a       n/a  89,791  12,104
-p1   none (1)    32          placement  +41.6     0        n/a     n/a       n/a  n/a     n/a
-p2   77f241f     20          placement  +95.5     0        n/a     n/a       n/a  73,136  10,551
-p3   77f241f     20          placement  +116.8    0        n/a     n/a       n/a  73,175  10,546
-p4   fc3ab2c     20          placement  +111.1    0        n/a     n/a       n/a  73,157  10,544
-c1   77f241f     20          CTS        +46.0     0        +15.8   n/a       n/a  n/a     n/a
-c1   77f241f     20          GRT        -43.9     -216.4   -26.2   0         n/a  n/a     n/a
-r1   3049df0     20          placement  +50.1     0        n/a     n/a       n/a  74,939  11,468
-p5   3049df0     20          placement  +85.6     0        n/a     n/a       n/a  74,762  11,452
-r1   3049df0     20          CTS        +12.5     0        +17.5   n/a       n/a  87,622  n/a
-r1   3049df0     20          GRT        -308.3    -29899   -194.9  261       n/a  n/a     n/a
-r1   3049df0     20          DRT (2)    n/a       n/a      n/a     n/a       n/a  n/a     n/a
-r2   3049df0     20          placement  +78.8     0        n/a     n/a       n/a  74,749  11,451
-r2   3049df0     20          CTS        +21.0     0        +17.5   n/a       n/a  84,313  n/a
-r2   3049df0     20          GRT        +3.6      0        +9.0    0         n/a  84,701  n/a
-r2   3049df0     20          DRT (3)    n/a       n/a      n/a     n/a       n/a  n/a     n/a
-r3   3049df0     20          GRT (4)    n/a       n/a      n/a     n/a       n/a  n/a     n/a
-r4   3049df0     20          place (5)  n/a       n/a      n/a     n/a       n/a  n/a     n/a
-r5   3049df0     20          GRT        +2.6      0        +19.7   0         n/a  n/a     n/a
-r6   3049df0     20          placement  +59.0     0        n/a     n/a       n/a  74,808  11,455
-r2   3049df0     20          final (6)  -10.7     -104.4   +1.9    n/a       (7)  n/a     11,177
-d1   3049df0     20          DRT (8)    n/a       n/a      n/a     n/a       n/a  n/a     n/a
-t1   3049df0     20          placement  -403.3    -263771  n/a     n/a       n/a  73,748  11,598
-t4   3049df0     20          placement  -91.7     -629.8   n/a     n/a       n/a  75,011  11,446
-===  ==========  ==========  =========  ========  =======  ======  ========  ===  ======  ==========
+===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
+Run  RTL commit  READ_DEPTH  Stage      WNS (ps)  TNS      Hold    Overflow  DRC   Cells   Area (um2)
+===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
+s1   none (1)    32          synthesis  n/a       n/a      n/a     n/a       n/a   89,791  12,104
+p1   none (1)    32          placement  +41.6     0        n/a     n/a       n/a   n/a     n/a
+p2   77f241f     20          placement  +95.5     0        n/a     n/a       n/a   73,136  10,551
+p3   77f241f     20          placement  +116.8    0        n/a     n/a       n/a   73,175  10,546
+p4   fc3ab2c     20          placement  +111.1    0        n/a     n/a       n/a   73,157  10,544
+c1   77f241f     20          CTS        +46.0     0        +15.8   n/a       n/a   n/a     n/a
+c1   77f241f     20          GRT        -43.9     -216.4   -26.2   0         n/a   n/a     n/a
+r1   3049df0     20          placement  +50.1     0        n/a     n/a       n/a   74,939  11,468
+p5   3049df0     20          placement  +85.6     0        n/a     n/a       n/a   74,762  11,452
+r1   3049df0     20          CTS        +12.5     0        +17.5   n/a       n/a   87,622  n/a
+r1   3049df0     20          GRT        -308.3    -29899   -194.9  261       n/a   n/a     n/a
+r1   3049df0     20          DRT (2)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r2   3049df0     20          placement  +78.8     0        n/a     n/a       n/a   74,749  11,451
+r2   3049df0     20          CTS        +21.0     0        +17.5   n/a       n/a   84,313  n/a
+r2   3049df0     20          GRT        +3.6      0        +9.0    0         n/a   84,701  n/a
+r2   3049df0     20          DRT (3)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r3   3049df0     20          GRT (4)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r4   3049df0     20          place (5)  n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r5   3049df0     20          GRT        +2.6      0        +19.7   0         n/a   n/a     n/a
+r6   3049df0     20          placement  +59.0     0        n/a     n/a       n/a   74,808  11,455
+r2   3049df0     20          final (6)  -10.7     -104.4   +1.9    n/a       (7)   n/a     11,177
+d1   3049df0     20          DRT (8)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+t1   3049df0     20          placement  -403.3    -263771  n/a     n/a       n/a   73,748  11,598
+t4   3049df0     20          placement  -91.7     -629.8   n/a     n/a       n/a   75,011  11,446
+r7   3049df0     20          placement  -91.7     -629.8   n/a     n/a       n/a   75,011  11,446
+r7   3049df0     20          CTS        +0.9      0        +18.5   n/a       n/a   84,544  n/a
+r7   3049df0     20          GRT        +0.9      0        +17.8   0         n/a   84,699  n/a
+r7   3049df0     20          final (9)  -75.5     -5638    +7.9    n/a       (10)  n/a     n/a
+===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
 at a depth of 32 and cannot be rebuilt from a commit.
@@ -61,10 +65,15 @@ sign-off's, with extracted parasitics.
 Trials t1 to t4 change global placement (t2 and t3 stopped in placement); all are recorded in
 r2_route.rst.
 
+(9) Run r7: detailed routing stopped after its first pass (44,613 violations), then fill, GDS
+and the flow's final report on both corners; WNS and TNS are that report's (runs/r7_route.rst).
+
+(10) Not yet judged by sign-off's checker or deck.
+
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
 p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
 (the first full pass, with scan, built from commit c5e104f), r2_route.rst (the second
 full pass, built from commit 3622837, with trial r3), p5_ci.rst (the test command on a
-clean checkout of commit 6c4a7a4) p6_ci.rst (the test command on a clean checkout of
-commit 9c0b99f) and p7_ci.rst (the same on commit 5edd130).
+clean checkout of commit 6c4a7a4), p6_ci.rst (the same on commit 9c0b99f), p7_ci.rst (the same
+on commit 5edd130) and r7_route.rst (the third full pass, built from commit d785238).

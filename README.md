@@ -8,35 +8,37 @@ command buses at a 1:4 ratio. Instance B runs exactly two cycles behind A, and a
 comparator raises a dual-rail fault pair to the safety island within one cycle of a divergent
 command of B. Timing parameters and the error log sit in a register ring on its own 50 MHz clock.
 
-<img src="runs/r2_place.png" width="360" alt="Placed sched_pair with scan, run r2">
+<img src="runs/r7_final.png" width="360" alt="Routed sched_pair after the first routing pass, run r7">
 
-*Run r2, placed with full scan: region A north, region B south, the comparator in the channel
-between them, the shared logic in the west strip, each scheduler's six SRAMs in two stacks with
-the pin channel between them kept free, and the keep-out at the south-west corner.*
+*Run r7 after the first detailed-routing pass: region A north, region B south, the comparator in
+the channel between them, the shared logic in the west strip, each scheduler's six SRAMs in two
+stacks with the pin channel between them, and the keep-out at the south-west corner.*
 
 ## Targets and results
 
 Figures come from the runs named in the last column. Run r2 is the second pass through scan, the
 clock tree and routing, built from commit 3622837 (RTL of commit 3049df0); its detailed routing
 was stopped after the first pass, and the full `signoff run` on its GDS ended SIGNOFF FAIL with
-six checks open (signoff/pending, runs/r2_route.rst). Run p6 is the test command on a clean
-checkout of commit 9c0b99f (runs/p6_ci.rst). Every figure through the SRAMs rests on their
-typical-only Liberty view with a 10% derate.
+six checks open (signoff/pending, runs/r2_route.rst). Run r7, built from commit d785238 with
+r2's fixes, went through the same steps to GDS (runs/r7_route.rst); its full sign-off run has not
+finished at this commit, so signoff/pending still gives r2's figures. Run p7 is the test command
+on a clean checkout of commit 5edd130 (runs/p7_ci.rst). Every figure through the SRAMs rests on
+their typical-only Liberty view with a 10% derate.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | -10.7 ps on 20 of 19,842 endpoints (sign-off, extracted, first routing pass only) | run r2, open |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | -10.7 ps on 20 of 19,842 endpoints (sign-off, extracted, first routing pass only); r7: +0.9 ps on global-route parasitics, -75.5 ps in the flow's final report | runs r2 and r7, open |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +1.9 ps (sign-off, extracted); 7,644 hold buffers | run r2 |
-| Eligibility reserve for the ECO | about 40 ps | +78.8 ps placed with scan, ideal clocks | run r2 |
+| Eligibility reserve for the ECO | about 40 ps | -91.7 ps placed on A's pick grant path, ideal clocks (r2: +78.8 ps) | run r7, open |
 | Row-hit throughput per sub-channel | 28.8 GB/s | 28.803 GB/s (A and B) | bench run workload |
-| Placed cells | about 52,000; at most 104,000 | 74,749 placed with scan; 84,313 after the tree; 84,701 after global routing | run r2 |
+| Placed cells | about 52,000; at most 104,000 | 75,011 placed with scan; 84,544 after the tree; 84,699 after global routing | run r7 |
 | SLVT share | at most 25% | 17.7% of all cells placed (18.6% without taps) | run p6, check_floorplan.py |
 | Outline | about 1.2:1, 54% start | 130.25 x 156.06 um (1.198), 54.3% start | run r2 |
 | Keep-out | 15 x 15 um south-west | placement and M1-M7 routing blockage, empty | run p6, check_floorplan.py |
 | Region channel | at least 4 um, shared logic only | 8.10 um, no scheduler cell in it | run p6, check_floorplan.py |
 | Layers | M1 to M7 | M2 to M7 signal, M7 top supply | flow/config.mk |
-| Global routing | no overflow | 0 overflowing edges, 37% of resources, M2 at 56% | run r2 |
-| Detailed routing | no violation | 51,600 violations after the first pass; sign-off's checker 46,264 markers and 7,203 shorts | run r2, open |
+| Global routing | no overflow | 0 overflowing edges, 41.6% of resources, M2 at 57% (r2: 37%, 56%) | run r7 |
+| Detailed routing | no violation | 44,613 violations after the first pass (r2: 51,600; sign-off's checker 46,264 markers and 7,203 shorts) | run r7, open |
 | Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; SRAMs 6 to 59 ps before their region's mean; B's spread 76.8 ps on global-route parasitics (r1: 300.6 ps); sign-off's clocks check passes | run r2 |
 | Fault detection | within 6 cycles of B's command | at most 1 cycle, 339 faults, none missed | make fault-inject |
 | Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops, reordered by clock leaf after the tree; shift simulation passes on the final netlist | run r2, own checks |
@@ -77,7 +79,10 @@ queues, where the routing violations are densest. With a step limit of 1.02 glob
 and the peak cell density falls 8% (trial t4, -91.7 ps placed). The scan enables now come from
 one buffer for at most 24 flops in a 12 um tile, and M7 runs at a 5.4 um pitch so that the
 keep-out no longer cuts the straps over B's first read stack. Run r7 carries all three
-(runs/r7_route.rst).
+(runs/r7_route.rst): its first routing pass ended with 44,613 violations against r2's 51,600,
+but the wider placement costs timing on the pick-to-bank paths (-75.5 ps in the flow's final
+report on the first pass's wires, against +0.9 ps estimated at global routing). Detailed routing
+run to its end is the next step; at about an hour a pass it needs a session of its own.
 
 Known weaknesses: 5,929 of run r2's 7,644 hold buffers after the tree still stand between a
 flop's QN and the next flop's SI, since with the flow's 20 ps hold margin even a step inside one
