@@ -32,10 +32,10 @@ their typical-only Liberty view with a 10% derate.
 | Eligibility reserve for the ECO | about 40 ps | -91.7 ps placed on A's pick grant path, ideal clocks (r2: +78.8 ps) | run r7, open |
 | Row-hit throughput per sub-channel | 28.8 GB/s | 28.803 GB/s (A and B) | bench run workload |
 | Placed cells | about 52,000; at most 104,000 | 75,011 placed with scan; 84,544 after the tree; 84,699 after global routing | run r7 |
-| SLVT share | at most 25% | 17.7% of all cells placed (18.6% without taps) | run p6, check_floorplan.py |
+| SLVT share | at most 25% | 17.6% of all cells placed (18.5% without taps) | run p7, check_floorplan.py |
 | Outline | about 1.2:1, 54% start | 130.25 x 156.06 um (1.198), 54.3% start | run r2 |
-| Keep-out | 15 x 15 um south-west | placement and M1-M7 routing blockage, empty | run p6, check_floorplan.py |
-| Region channel | at least 4 um, shared logic only | 8.10 um, no scheduler cell in it | run p6, check_floorplan.py |
+| Keep-out | 15 x 15 um south-west | placement and M1-M7 routing blockage, empty | run p7, check_floorplan.py |
+| Region channel | at least 4 um, shared logic only | 8.10 um, no scheduler cell in it | run p7, check_floorplan.py |
 | Layers | M1 to M7 | M2 to M7 signal, M7 top supply | flow/config.mk |
 | Global routing | no overflow | 0 overflowing edges, 41.6% of resources, M2 at 57% (r2: 37%, 56%) | run r7 |
 | Detailed routing | no violation | 44,613 violations after the first pass (r2: 51,600; sign-off's checker 46,264 markers and 7,203 shorts) | run r7, open |
