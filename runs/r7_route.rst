@@ -95,3 +95,34 @@ placement buffers of A's bank to a row clock gate's enable, with wire delays of 
 slews up to 306 ps, since the pick and bank logic now lie further apart. The global-route
 estimate for the same design was +0.9 ps, so part of the loss is the first pass's detours, which
 later passes shorten. The picture r7_final.png shows the routed layout.
+
+Full sign-off run
+=================
+
+``signoff run signoff/sched_pair.toml -j 14`` on r7's GDS and database took 38 minutes and ended
+``SIGNOFF FAIL``: 22 checks passed, routing, drc, lvs, slack and electrical are open under
+signoff/pending (rewritten from this run), and ir and record failed.
+
+==========  ================================================  ===================================
+Check       r2                                                r7
+==========  ================================================  ===================================
+routing     46,264 markers, 7,203 traced shorts               34,345 markers, 6,184 traced shorts
+drc         1,010 markers in 15 rules                         698 markers in 16 rules
+lvs         2,493 shorts                                      2,577 shorts
+slack       setup -10.7 ps (20 endpoints), hold +1.9 ps       setup -75.5 ps (351), hold +7.9 ps
+electrical  1,314 scan enable pins at SS, up to 0.65 ns       420 data pins at SS, up to 0.42 ns
+ir          3.52% VDD, 3.21% VSS                              1.34% VDD, 0.95% VSS
+power       94.6 mW                                           94.8 mW
+==========  ================================================  ===================================
+
+The IR drop is met: the worst point moved to B's second write macro (1.34%, 9.4 mV), and the ir
+check failed only because its pending row had nothing left to cover, so the row is gone. No scan
+enable pin breaks the slew limit any more; the 420 pins left at SS are data inputs, 258 of them in
+the banks, on the longer nets of the wider placement. The record check failed because setup slack
+and wire length moved from r2's recording; the figures are recorded again with the first run
+whose routing is finished, and the item stands in signoff/pending until then.
+
+``scripts/own_checks.py`` on r7's databases passed every check: the floorplan checks after
+placement, tree and routing (1,516 items each), the scan shift simulation on the final netlist
+(``SCAN SHIFT PASS: 24 chains, 9515 flops, 830 shift cycles``), the four-state check and the
+fault-detection bound.

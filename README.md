@@ -20,15 +20,16 @@ Figures come from the runs named in the last column. Run r2 is the second pass t
 clock tree and routing, built from commit 3622837 (RTL of commit 3049df0); its detailed routing
 was stopped after the first pass, and the full `signoff run` on its GDS ended SIGNOFF FAIL with
 six checks open (signoff/pending, runs/r2_route.rst). Run r7, built from commit d785238 with
-r2's fixes, went through the same steps to GDS (runs/r7_route.rst); its full sign-off run has not
-finished at this commit, so signoff/pending still gives r2's figures. Run p7 is the test command
-on a clean checkout of commit 5edd130 (runs/p7_ci.rst). Every figure through the SRAMs rests on
+r2's fixes, went through the same steps to GDS and the full `signoff run` (runs/r7_route.rst):
+SIGNOFF FAIL, with routing, drc, lvs, slack, electrical and record open in signoff/pending, which
+now gives r7's figures. Run p7 is the test command on a clean checkout of commit 5edd130
+(runs/p7_ci.rst). Every figure through the SRAMs rests on
 their typical-only Liberty view with a 10% derate.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | -10.7 ps on 20 of 19,842 endpoints (sign-off, extracted, first routing pass only); r7: +0.9 ps on global-route parasitics, -75.5 ps in the flow's final report | runs r2 and r7, open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +1.9 ps (sign-off, extracted); 7,644 hold buffers | run r2 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | -75.5 ps on 351 of 19,842 endpoints (sign-off, extracted, first routing pass only; r2: -10.7 ps on 20); +0.9 ps on global-route parasitics | run r7, open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.9 ps (sign-off, extracted); 7,590 hold buffers | run r7 |
 | Eligibility reserve for the ECO | about 40 ps | -91.7 ps placed on A's pick grant path, ideal clocks (r2: +78.8 ps) | run r7, open |
 | Row-hit throughput per sub-channel | 28.8 GB/s | 28.803 GB/s (A and B) | bench run workload |
 | Placed cells | about 52,000; at most 104,000 | 75,011 placed with scan; 84,544 after the tree; 84,699 after global routing | run r7 |
@@ -38,16 +39,16 @@ their typical-only Liberty view with a 10% derate.
 | Region channel | at least 4 um, shared logic only | 8.10 um, no scheduler cell in it | run p7, check_floorplan.py |
 | Layers | M1 to M7 | M2 to M7 signal, M7 top supply | flow/config.mk |
 | Global routing | no overflow | 0 overflowing edges, 41.6% of resources, M2 at 57% (r2: 37%, 56%) | run r7 |
-| Detailed routing | no violation | 44,613 violations after the first pass (r2: 51,600; sign-off's checker 46,264 markers and 7,203 shorts) | run r7, open |
-| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; SRAMs 6 to 59 ps before their region's mean; B's spread 76.8 ps on global-route parasitics (r1: 300.6 ps); sign-off's clocks check passes | run r2 |
+| Detailed routing | no violation | 44,613 violations after the first pass (r2: 51,600); sign-off's checker 34,345 markers and 6,184 shorts | run r7, open |
+| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; SRAMs up to 84.6 ps before their region's mean at SS (r2: 59 ps); sign-off's clocks check passes | run r7 |
 | Fault detection | within 6 cycles of B's command | at most 1 cycle, 339 faults, none missed | make fault-inject |
-| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops, reordered by clock leaf after the tree; shift simulation passes on the final netlist | run r2, own checks |
+| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops, reordered by clock leaf after the tree; shift simulation passes on r7's final netlist | run r7, own checks |
 | No unknown control output after reset | none | none from core cycle 6 | scripts/four_state_sim.py |
-| Logic checks | structure, crossings, equivalence, RTL | pass on r2's routed netlist, with gate-level simulation | run r2, sign-off |
-| IR drop | 2% per rail at 1.5 mW per SRAM | 3.52% VDD, 3.21% VSS at B's first read macro; at most 0.7% elsewhere | run r2, open |
-| DRC and LVS | clean | 1,010 deck markers in 15 rules; 2,493 shorts, from the unfinished route | run r2, open |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew up to 0.65 ns against 0.32 ns on 1,297 to 1,651 scan enable pins | run r2, open |
-| Power on the workload | for information | 94.6 mW | run r2, sign-off |
+| Logic checks | structure, crossings, equivalence, RTL | pass on r7's routed netlist, with gate-level simulation | run r7, sign-off |
+| IR drop | 2% per rail at 1.5 mW per SRAM | 1.34% VDD, 0.95% VSS at B's second write macro (r2: 3.52% with M7 at 10.8 um) | run r7, sign-off |
+| DRC and LVS | clean | 698 deck markers in 16 rules; 2,577 shorts, from the unfinished route | run r7, open |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew up to 0.42 ns against 0.32 ns on 420 data pins at SS, none on scan enables (r2: 1,314 scan enable pins) | run r7, open |
+| Power on the workload | for information | 94.8 mW | run r7, sign-off |
 | Line and branch coverage | 90% | 99.5% lines, 98.9% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | signoff mutants |
 
@@ -61,16 +62,17 @@ models' findings M1 to M3), the two Murphi protocol models, the reference model,
 READ_DEPTH 20, the testbench (twelve runs that pass with BENCH PASS against the model's traces),
 the fault-injection testbench, the four-state check, the constraints of both modes, the flow
 through placement with full scan, the clock tree to the plan, global routing without overflow,
-and a first pass to GDS with the full `signoff run` (run r2). In that run the function and logic
-checks, timing corners and parasitics, clocks, constraints, exceptions, power and the throughput
-goal pass, and so do the own checks (floorplan after placement, tree and routing, scan shift on
-the final netlist, four-state, fault-detection bound).
+and two first passes to GDS with the full `signoff run` (runs r2 and r7). In r7's run the
+function and logic checks, timing corners and parasitics, clocks, constraints, exceptions, power,
+IR drop and the throughput goal pass, and so do the own checks (floorplan after placement, tree
+and routing, scan shift on the final netlist, four-state, fault-detection bound) on r7's
+databases, as on r2's.
 
-Open, each with its figure in signoff/pending: routing, drc and lvs, since r2's detailed routing
-was stopped after its first pass (51,600 violations, one pass an hour on 12 threads, and a
-restart of the router's repair on that pass stopped on a pin without access point); setup at
-SS (-10.7 ps on 20 endpoints); slew on the scan enable nets; and IR drop at B's first read macro
-(3.52%). The design is not signed off, and the read starvation cap ECO has not started.
+Open, each with its figure in signoff/pending (run r7): routing, drc and lvs, since detailed
+routing was stopped after its first pass (44,613 violations, one pass an hour on 12 threads; a
+restart of the router's repair on a first pass stopped on a pin without access point); setup at
+SS (-75.5 ps on 351 endpoints); slew on 420 data pins; and the run record, whose figures moved
+from r2's. The design is not signed off, and the read starvation cap ECO has not started.
 
 Run r2's record (runs/r2_route.rst) gives the causes. The regions hold 93% of the logic at 71%
 of their free area, so global placement raises their density target to 0.72, diverged there in
@@ -81,15 +83,16 @@ one buffer for at most 24 flops in a 12 um tile, and M7 runs at a 5.4 um pitch s
 keep-out no longer cuts the straps over B's first read stack. Run r7 carries all three
 (runs/r7_route.rst): its first routing pass ended with 44,613 violations against r2's 51,600,
 but the wider placement costs timing on the pick-to-bank paths (-75.5 ps in the flow's final
-report on the first pass's wires, against +0.9 ps estimated at global routing). Detailed routing
-run to its end is the next step; at about an hour a pass it needs a session of its own.
+report and in sign-off on the first pass's wires, against +0.9 ps estimated at global routing).
+Its IR drop (1.34%) and scan enable slews pass. Detailed routing run to its end is the next step;
+at about an hour a pass it needs a session of its own.
 
 Known weaknesses: 5,929 of run r2's 7,644 hold buffers after the tree still stand between a
 flop's QN and the next flop's SI, since with the flow's 20 ps hold margin even a step inside one
-clock leaf needs padding; hold at FF is met by only 1.9 ps with them. Global placement runs
+clock leaf needs padding; with them, hold at FF was met by 1.9 ps in r2 and 7.9 ps in r7. Global placement runs
 without routability driving; the step limit that lets it converge costs 170 ps of placed slack
 on the worst pick path (trial t4: -91.7 ps against r2's +78.8 ps), which repair after the tree
-must recover. The scan enable groups and the M7 pitch are untested by a routed run so far. Three mutants survive (a write-queue
+must recover. Three mutants survive (a write-queue
 count bit that only a decrement below zero would set, a payload correction term that only a
 payload bit error reaches, which no port can cause, and a refresh tick line into B that the
 2-of-3 vote masks by design). A row-miss read can wait without limit behind a stream of row hits
