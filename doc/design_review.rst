@@ -149,10 +149,10 @@ C7   A read that leaves without a RD would pass its  medium    None needed: a re
      held by a condition that only a drain clears              itself or by an all-bank command (sections
      would fill the read queue and lock the                    8.1 and 8.5).
      channel.
-C8   Two reads of one address: an upset in A's       medium    None needed: the compared record holds the     ``cap_fault_inject``, not
-     ``oldest_read`` grants the younger, the DFI               issue record with the tid, so the pair rises   written yet
-     commands agree, and only the order of the                 in the cycle after B's RD (sections 5.1 and
-     returned tids differs.                                    8.7).
+C8   Two reads of one address: a fault in one        medium    None needed: the compared record holds the     ``cap_fault_inject`` (a
+     instance's ``oldest_read`` grants the younger,            issue record with the tid, so the pair rises   stuck-at fault, since no
+     the DFI commands agree, and only the order of             in the cycle after B's RD (sections 5.1 and    single upset swaps the
+     the returned tids differs.                                8.7).                                          pair)
 C9   The wait can be counted from allocation or      medium    Counted from becoming the oldest, one counter  ``cap_limit_63``,
      from becoming the oldest. Counted from the                per scheduler. At ``READ_DEPTH`` 20 the worst  ``cap_workload``
      oldest, a read behind 31 older reads waits                case is 2,758 cycles at L = 63 (sections 8.1
@@ -168,10 +168,10 @@ C11  X = 73 cannot be recomputed: t_wr and t_wtr     low       The terms, their 
 C12  A limit change while a read waits breaks the    low       The bound takes the term P + 1 of the last     ``cap-limit-update``,
      stated bound, for example L from 1 to 63 at W             apply (sections 8.3 and 8.6).                  ``cap_limit_update``
      = 60.
-C13  A stuck-at fault in ``wait_count`` does not     low       Upsets end when the oldest read leaves. A      the 12 directed cap faults of
-     end when the oldest read leaves, as the                   stuck-at fault stays latent until it changes   ``make rev2-fault``;
-     divergence argument claimed.                              a grant, which the compare flags (section      ``cap_fault_inject``, not
-                                                               8.7).                                          written yet
+C13  A stuck-at fault in ``wait_count`` does not     low       Upsets end when the oldest read leaves. A      the 29 directed cap faults of
+     end when the oldest read leaves, as the                   stuck-at fault stays latent until it changes   ``make rev2-fault``, on
+     divergence argument claimed.                              a grant, which the compare flags (section      ``cap_hit_stream`` and
+                                                               8.7).                                          ``cap_fault_inject``
 C14  P names both the apply cycle and the PRE        low       The constraints are M_pre, M_act and M_rd, L   none (wording)
      constraint, the clock of L is not named, and              is in core cycles, and the cap acts while the
      the opening leaves out the queue in service.              read queue is in service (sections 8 and

@@ -1084,11 +1084,15 @@ Run                   What it must show
 ``cap_refresh``       A starved read across a REFab and an RFMab is granted within
                       r + t_rfc + X.
 ``cap_fault_inject``  Upsets and stuck-at faults in ``limit``, ``wait_count``, ``starved`` and
-                      ``oldest_read`` of one instance, with two queued reads of one address and
-                      different tids: every divergence that changes a grant raises the fault
-                      pair in the cycle after B's command. Not written yet: ``make
-                      rev2-fault`` injects 12 directed faults in these registers on
-                      ``cap_hit_stream``, which has no two reads of one address.
+                      ``oldest_read`` of B, with two queued reads of one address that differ in
+                      the tid alone: every fault that changes a grant raises the fault pair by
+                      the cycle after B's changed command, and a fault that changes none is
+                      listed as latent. ``make rev2-fault`` runs 17 such faults on this case,
+                      besides 12 on ``cap_hit_stream``. No single upset can swap the pair,
+                      because ``oldest_read`` is loaded anew every cycle. In the swap fault, the
+                      younger read's bit of ``oldest_read`` held at 1 from an empty queue on
+                      lets B's cap engage while A's is off, B grants the younger read's ACT
+                      and RD where A grants the older's, and only ``issue_tid`` differs.
 ``cap_workload``      The refresh-free row-hit window of ``workload`` at ``L`` = 63 keeps one RD
                       every two cycles (28.8 GB/s), and a row-miss stream at ``L`` of 1, 32 and
                       63 prints its bandwidth and its longest oldest-read wait against the bound.

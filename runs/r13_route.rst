@@ -128,8 +128,26 @@ second pass still had 40,638 at 40% of its way):
     eolKeepOut           0   3141      0    704      0   1125      0    141      0     18      0
     [INFO DRT-0267] cpu time = 07:59:59, elapsed time = 00:42:33, memory = 27512.77 (MB), peak = 31222.21 (MB)
 
-The router went on into its third pass, which ends with the session. Detailed routing of this
-database to its end needs a session of its own from its start.
+The router went on. The session ended in its tenth pass (the second of the guide-tile passes),
+so no routed database was written; the log of that run gives the count after each pass:
+
+======  ==========  ==========
+Pass    Violations  Minutes
+======  ==========  ==========
+0       44,460      28.8
+1       11,067      42.5
+2       10,254      39.9
+3        1,086      23.4
+4          384      14.7
+5          184      15.9
+6          105      14.0
+7           20       9.5
+8            5      17.3
+======  ==========  ==========
+
+Passes 0 to 8 took 206 minutes on 12 threads, with a peak of 31.2 GB. The count falls in every
+pass, so the run converges; its end needs a session of its own from its start. The same
+database is routed again with the same thread count (12), which repeats these passes.
 
 Stage times
 ===========
