@@ -157,6 +157,7 @@ include tests/fault_inject/fault.mk
 include flow/route_eco.mk
 include flow/views.mk
 include eco/rev2.mk
+include flow/eco_cap.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

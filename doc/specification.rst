@@ -869,8 +869,28 @@ case unless the leaving term of section 8.2 holds. The leaving term is the AND-O
 off the row-hit path of the PRE candidates. The pick is unchanged. A flat trial synthesis of the
 patched copy (Yosys and ABC at 1,111 ps on the ASAP7 RVT SS libraries, outside the flow) adds 212
 cells to each scheduler, 33 of them flip-flops and most of the rest in the oldest-read finder, and
-6 flip-flops in the ring domain. It inserts gates into existing nets and changes no
-existing cell, so the 300 cells that may move are left to legalization.
+6 flip-flops in the ring domain.
+
+The ECO changes more cells than that. Synthesis of revision 2 merges the new terms deep into the
+candidate cones, and it shapes the parity trees of the signatures and the decode syndromes anew
+although their function is unchanged. An equivalence proof cannot match two parity trees of
+different shapes, so the patch takes revision 2's whole cone for every register whose function
+changes and for every register whose parity cone was reshaped, and it removes the start's gates
+that then drive nothing. The remaining start cells keep their masters, and at most 300 of them
+may move. The patch of a copy of run r13's global-route database is given below by module. It
+adds 72 flip-flops and 8,853 gates and removes 7,628 gates. Sign-off's equivalence check proves the
+patched netlist equal to revision 2's synthesized netlist.
+
+==========================  ==========  ============  =============
+Module (both schedulers)    Flip-flops  Gates added   Gates removed
+==========================  ==========  ============  =============
+Read queues                 54          4,947         3,799
+Signatures                  0           3,572         3,603
+Request decode              0           273           226
+Parameter shadows           12          24            0
+Ring                        6           6             0
+Other                       0           31            0
+==========================  ==========  ============  =============
 
 ``limit`` crosses from the ring domain exactly as the parameters do. Each scheduler loads it on its
 own apply pulse (A in cycle P, B in P+2) from the ring's update stage, and ``starved`` takes

@@ -565,6 +565,11 @@ def main():
     parser.add_argument("--sat-limit", type=int, default=2000000, help="propagations for one proof")
     parser.add_argument("--candidates", type=int, default=3, help="start nets or masks tried for one net")
     parser.add_argument("--mask-terms", type=int, default=8, help="most terms of a mask")
+    parser.add_argument("--parity-leaves", type=int, default=6,
+                        help="fewest leaves of an unchanged parity cone that is copied")
+    parser.add_argument("--parity-folds", action="store_true",
+                        help="patch a parity fold as the old next state XOR a mask (off: such a "
+                             "register gets revision 2's whole cone; see the form's comment)")
     args = parser.parse_args()
 
     library = read_liberty([path for path in args.liberty if Path(path).exists()])
@@ -856,13 +861,17 @@ def main():
             return [(pins[name][1], False) for name in parity[0]], parity[1] != negated
         return None
 
-    def gated_parity(netlist, kinds_of, net):
+    def gated_parity(netlist, kinds_of, net, budget=4000):
         """net as AND(literals) AND (XOR(leaves) XOR constant), opened through
-        every AND and parity gate, or None."""
+        every AND and parity gate, or None. Reconvergent cones are walked once
+        a path, so the walk gives up after budget gates."""
         literals = []
         parity_nets = []
         stack = [(net, False)]
         while stack:
+            budget -= 1
+            if budget < 0:
+                return None
             item, negated = stack.pop()
             found = opened(netlist, kinds_of, item, negated, "and")
             if found is not None:
@@ -879,6 +888,9 @@ def main():
         constant = parity_nets[0][1]
         stack = [parity_nets[0][0]]
         while stack:
+            budget -= 1
+            if budget < 0:
+                return None
             item = stack.pop()
             found = opened(netlist, kinds_of, item, False, "xor")
             if found is None:
@@ -913,6 +925,11 @@ def main():
     # new next state is the old one XORed with the kept terms ANDed with the
     # parity of the leaves that the start lacks. Leaves and terms match when
     # they are the same cut point or SAT proves their nets equal.
+    # This form is off unless --parity-folds is given: on the trial on run
+    # r13's global-route database, sign-off's equivalence proof left all 70
+    # registers patched by it undecided (the signatures and the decode
+    # syndromes of both schedulers), since the old parity tree XOR the mask
+    # shares no inner node with the revision 2 tree that it is proved against.
     def parity_decomposition(rev2_net, start_net):
         first = gated_parity(rev2, kinds["rev2"], rev2_net)
         second = gated_parity(start, kinds["start"], start_net)
@@ -935,6 +952,22 @@ def main():
         gated = ("and", [literal(*item) for item in rev2_literals] + [mask]) if rev2_literals else mask
         return ("xor", [gated, ("net", "start", start_net)])
 
+    # A register's parity cone that synthesis only restructured is copied as
+    # well. Sign-off's equivalence proof matches cones by their inner nodes, and
+    # two parity trees of one function but different shapes share none: on the
+    # trial on run r13's global-route database it left the unchanged signatures
+    # and decode syndromes (58 registers) undecided.
+    parity_copies = []
+    for point in unchanged_by_function:
+        if kinds["rev2"].get(register_of(point)) != "state":
+            continue
+        found = gated_parity(rev2, kinds["rev2"], rev2_points[point])
+        if found is not None and len(found[1]) >= args.parity_leaves:
+            parity_copies.append(point)
+    patch_points += parity_copies
+    copied = set(parity_copies)
+    unchanged_by_function = [point for point in unchanged_by_function if point not in copied]
+
     decomposed = {}
     for point in patch_points:
         if point in new_points:
@@ -944,7 +977,8 @@ def main():
         kept, terms = flatten(rev2_points[point])
         if kept and terms and len(terms) <= args.mask_terms:
             forms.append(("and", [("and", [literal(*term) for term in terms]), old]))
-        parity_form = parity_decomposition(rev2_points[point], start_points[point])
+        parity_form = parity_decomposition(rev2_points[point], start_points[point]) \
+            if args.parity_folds else None
         if parity_form is not None:
             decomposed[point] = parity_form
             continue
@@ -1250,6 +1284,7 @@ def main():
     changed_registers = sorted({register_of(point) for point in changed_points})
     patched_registers = sorted({register_of(point) for point in patch_points
                                 if point not in unchanged_by_function} - set(new_registers))
+    copied_registers = {register_of(point) for point in parity_copies}
     masters = defaultdict(int)
     for cell in new_cells.values():
         masters[cell["master"]] += 1
@@ -1265,8 +1300,9 @@ def main():
     report.append(f"{'Cells in the start database':<44s} {len(start.insts):8d}")
     report.append(f"{'New registers':<44s} {len(new_registers):8d}")
     report.append(f"{'Registers with a changed cone (structure)':<44s} {len(changed_registers):8d}")
-    report.append(f"{'  of them changed in function (patched)':<44s} {len(patched_registers):8d}")
+    report.append(f"{'  of them patched':<44s} {len(patched_registers):8d}")
     report.append(f"{'    patched by a mask gate':<44s} {len(decomposed):8d}")
+    report.append(f"{'    equal, parity cone copied':<44s} {len(copied_registers):8d}")
     report.append(f"{'  of them equal in simulation (left)':<44s} "
                   f"{len({register_of(point) for point in unchanged_by_function}):8d}")
     report.append(f"{'Registers only in the base netlist':<44s} {len({register_of(p) for p in gone_points}):8d}")
@@ -1288,7 +1324,8 @@ def main():
     report.append("")
     report.append("Registers with a changed cone")
     for register in changed_registers:
-        state = "patched" if register in patched_registers else "equal in simulation, left"
+        state = "equal in simulation, left" if register not in patched_registers \
+            else "parity cone copied" if register in copied_registers else "patched"
         report.append(f"  {register} ({state})")
     report.append("")
     report.append("Registers only in the base netlist")
@@ -1310,7 +1347,8 @@ def main():
     for index in sorted(index for index, count in added_to_chain.items() if count):
         report.append(f"  chain {index:<3d} +{added_to_chain[index]}")
     Path(args.report).write_text("\n".join(report) + "\n")
-    print(f"ECO PATCH: {len(new_registers)} new flops, {len(patched_registers)} registers patched, "
+    print(f"ECO PATCH: {len(new_registers)} new flops, {len(patched_registers)} registers patched "
+          f"({len(copied_registers)} of them unchanged parity cones), "
           f"{len(new_cells)} gates added, {len(removed)} gates removed, {len(set(reused.values()))} nets reused")
 
 

@@ -28,14 +28,17 @@ gds   = "$flow/$variant/6_final.gds"
 # The base revision's routed database is the start. The patch replaces gates
 # of the read queues' candidate cones, and the new flops (oldest_read,
 # wait_count and starved in the read queues, limit in the parameter shadows,
-# limit_ring in the ring) join existing clock leaves as new sinks. Only
-# combinational cells of these three modules may move or go, at most 300 of
-# them moving (flow/eco_cap.tcl). The signature folds only gain gates.
+# limit_ring in the ring) join existing clock leaves as new sinks. The
+# signature and decode syndrome cones are replaced by revision 2's, whose
+# parity trees synthesis shaped anew. Only combinational cells of the read
+# queues, the parameter shadows and the ring may move, at most 300 of them
+# (flow/eco_cap.tcl); the replaced gates of all five modules go.
 [frozen]
 start  = "$flow/base/6_final.odb"
 keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_sched_*.u_read_queue.*", "u_sched_*.u_params.*", "u_ring.*"]
-reason = "the read starvation cap ECO (sched_pair Specification, section 8) changes the read queues, the parameter shadows and the ring: their new flops join existing clock leaves, and their replaced gates are removed or moved, at most 300 existing cells moving"
+except = ["u_sched_*.u_read_queue.*", "u_sched_*.u_params.*", "u_ring.*",
+          "u_sched_*.u_signature.*", "u_sched_*.u_decode.*"]
+reason = "the read starvation cap ECO (sched_pair Specification, section 8) changes the read queues, the parameter shadows and the ring, whose new flops join existing clock leaves, and replaces the gates of the signature and decode syndrome cones with revision 2's, so that the equivalence proof can match their parity trees; replaced gates are removed, and at most 300 existing cells move"
 
 # The ECO's own targets: at most 300 existing cells moved, here, and the new
 # flops on start clock leaves and in the chains, with the shift through
