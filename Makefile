@@ -130,15 +130,28 @@ $(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/6_final.odb flow/picture.tcl
 
 SIGNOFF_OUT = build/signoff/full
 
-.PHONY: signoff own-checks probe-checks
+.PHONY: signoff signoff-base signoff-rev2 own-checks probe-checks
 
-# Everything from a clean checkout: the flow to GDS, the project's own checks
-# (scripts/own_checks.py) and the sign-off command. Both always run; the
-# target fails if either does.
-signoff: final
+# Everything from a clean checkout, for both revisions: the base flow to GDS,
+# its own checks (scripts/own_checks.py) and the sign-off command, then the
+# revision 2 ECO on the base database, its own targets and its sign-off.
+# Every step runs; the target fails if any does.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-rev2 || status=1; \
+	exit $$status
+
+signoff-base: final
 	status=0; \
 	$(PYTHON) scripts/own_checks.py --variant $(FLOW_VARIANT) || status=1; \
 	signoff run signoff/sched_pair.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+signoff-rev2: eco-cap
+	status=0; \
+	$(MAKE) --no-print-directory eco-cap-checks || status=1; \
+	$(MAKE) --no-print-directory eco-cap-signoff || status=1; \
 	exit $$status
 
 own-checks:

@@ -21,3 +21,11 @@ ECO_SETTINGS = ECO_VARIANT=$(ECO_VARIANT) \
 route-eco:
 	$(FLOW_ROUTE) run RUN_SCRIPT=flow/route_eco.tcl RUN_LOG_NAME_STEM=5_eco $(ECO_SETTINGS)
 	$(FLOW_CMD) NUM_CORES=12 CORNERS='slow fast' FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
+
+# Endpoint groups of the routed variant on its sign-off run's parasitics at SS
+.PHONY: final-paths
+
+final-paths:
+	$(FLOW_CMD) NUM_CORES=4 run RUN_SCRIPT=flow/final_paths.tcl RUN_LOG_NAME_STEM=final_paths \
+	  FINAL_SPEF=$(abspath $(ECO_SIGNOFF))/parasitics/SS.spef \
+	  FINAL_PATHS=$(abspath $(FLOW_REPORTS))/final_paths.txt
