@@ -15,6 +15,7 @@ ECO_CAP_START        ?= 6_final.odb
 ECO_CAP_MAX_MOVED    ?= 300
 ECO_CAP_HOLD_MARGIN  ?= 13
 ECO_CAP_RESTARTS     ?= 3
+ECO_CAP_THREADS      ?= 12
 
 # Cells of the patched modules, whose gates alone may move or go
 ECO_CAP_MOVABLE      ?= u_sched_*/u_read_queue/* u_sched_*/u_params/* u_ring/*
@@ -63,10 +64,10 @@ $(ECO_CAP_LISTINGS)/base.txt: $(FLOW_WORK)/results/asap7/sched_pair/base/1_synth
 # reports and streams.
 eco-cap: $(ECO_CAP_LISTINGS)/$(ECO_CAP_VARIANT).txt $(ECO_CAP_LISTINGS)/base.txt \
   $(FLOW_WORK)/results/asap7/sched_pair/base/$(ECO_CAP_START)
-	$(FLOW_CMD) FLOW_VARIANT=base NUM_CORES=12 CORNERS='slow fast' run RUN_SCRIPT=flow/eco_cap.tcl \
+	$(FLOW_CMD) FLOW_VARIANT=base NUM_CORES=$(ECO_CAP_THREADS) CORNERS='slow fast' run RUN_SCRIPT=flow/eco_cap.tcl \
 	  RUN_LOG_NAME_STEM=eco_cap $(ECO_CAP_SETTINGS)
 	$(if $(filter 6_final.odb 5_route.odb,$(ECO_CAP_START)), \
-	  $(FLOW_CMD) NUM_CORES=12 CORNERS='slow fast' FLOW_VARIANT=$(ECO_CAP_VARIANT) do-finish do-gds)
+	  $(FLOW_CMD) NUM_CORES=$(ECO_CAP_THREADS) CORNERS='slow fast' FLOW_VARIANT=$(ECO_CAP_VARIANT) do-finish do-gds)
 
 # The ECO's own targets on the finished variant: new flops on the start's
 # clock leaves and in its chains, and the shift through every chain.

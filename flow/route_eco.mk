@@ -18,8 +18,14 @@ ECO_SETTINGS = ECO_VARIANT=$(ECO_VARIANT) \
 
 .PHONY: route-eco
 
+# The variant takes the base variant's earlier results by link, since the
+# sign-off configuration and the own checks read them by variant.
+ECO_BASE_RESULTS = 1_2_yosys.v 1_synth.sdc 2_1_floorplan.odb 3_place.odb 4_cts.odb scan_chains.txt
+
 route-eco:
 	$(FLOW_ROUTE) run RUN_SCRIPT=flow/route_eco.tcl RUN_LOG_NAME_STEM=5_eco $(ECO_SETTINGS)
+	cd $(FLOW_WORK)/results/asap7/sched_pair/$(ECO_VARIANT) && \
+	  for file in $(ECO_BASE_RESULTS); do ln -sfn ../$(FLOW_VARIANT)/$$file $$file; done
 	$(FLOW_CMD) NUM_CORES=12 CORNERS='slow fast' FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
 # Endpoint groups of the routed variant on its sign-off run's parasitics at SS

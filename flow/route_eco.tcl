@@ -69,10 +69,10 @@ global_route -start_incremental
 
 # Existing cells stay where they are. Repair adds and resizes cells, and
 # only those are legalized.
-set existing {}
+array set master_before {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend existing $inst
+    set master_before([$inst getName]) [[$inst getMaster] getName]
   }
 }
 
@@ -82,16 +82,26 @@ repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 
-foreach inst $existing {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+# A resized cell can overlap its neighbours, so it stays free to move.
+# Repair may also have removed cells, which are looked up by name.
+set locked {}
+set resized 0
+foreach name [array names master_before] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $master_before($name)} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+utl::info FLW 986 "$resized resized cells are legalized with the new ones."
 detailed_placement
-foreach inst $existing {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement
 

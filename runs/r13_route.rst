@@ -145,9 +145,50 @@ Pass    Violations  Minutes
 8            5      17.3
 ======  ==========  ==========
 
-Passes 0 to 8 took 206 minutes on 12 threads, with a peak of 31.2 GB. The count falls in every
-pass, so the run converges; its end needs a session of its own from its start. The same
-database is routed again with the same thread count (12), which repeats these passes.
+Passes 0 to 8 took 206 minutes on 12 threads, with a peak of 31.2 GB. The next session routed the
+same database again with the same thread count, and passes 0 to 8 repeated these counts exactly.
+Passes 9 and 10 (guide tiles) left the same 5 violations, four M3 and one M4 metal spacing, and
+the stubborn-tile pass 11 cleared them in 24.8 minutes:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 04:24:10, elapsed time = 00:24:50, memory = 27817.65 (MB), peak = 32162.57 (MB)
+    Total wire length = 771422 um.
+    [INFO DRT-0267] cpu time = 32:41:16, elapsed time = 03:50:17, memory = 27817.70 (MB), peak = 32162.57 (MB)
+
+Detailed routing took 3 hours 50 minutes in all, and antenna checking found no violation. Fill,
+the final report and the GDS followed in 10 minutes. The final report gives 62% utilization
+(12,610 um2 of cells without fill).
+
+Timing on the routed wires
+==========================
+
+The routed database is slower than the global-route estimate. The endpoint groups below were
+reported by flow/final_paths.tcl at SS with the sign-off constraints (constraints/func.sdc) on the
+extracted parasitics of the flow's final report (6_final.spef, OpenRCX with the platform's rules):
+
+====================  ===================  ===================
+Endpoints             Global route         Routed, extracted
+====================  ===================  ===================
+A read eligibility    +50.7 ps             +22.4 ps
+B read eligibility    +39.3 ps             +20.0 ps
+A write eligibility   +98.2 ps             +67.7 ps
+B write eligibility   +117.7 ps            +84.5 ps
+A pick grant          +1.0 ps              -25.8 ps
+B pick grant          +3.9 ps              -32.1 ps
+A bank state          +2.7 ps              -64.3 ps
+B bank state          +4.0 ps              -69.5 ps
+Worst setup           +0.5 ps              -85.9 ps
+Worst hold            +13.0 ps             +13.9 ps
+====================  ===================  ===================
+
+The detailed routes are shorter than the global route's guides (771,422 um against 925k), so the
+loss comes from the resistance and coupling of the extracted wires, which the platform's wire
+estimate of global routing leaves out. The worst path of the flow's final report is a ring to core
+crossing under its 1.111 ns maximum delay, from ``u_ring/params_ring[129]`` through A's parameter
+shadow to ``u_sched_a/u_rank/raa_allowed[17]`` (-75.3 ps). The routed repair stage (make
+route-eco) takes this database on.
 
 Stage times
 ===========

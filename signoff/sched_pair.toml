@@ -162,3 +162,18 @@ scheme = "qualified"
 from   = ["u_compare.log_cause", "u_compare.log_cycle"]
 to     = ["u_ring.log_stage"]
 reason = "error log fields, held while log_valid is 1 and captured by the ring only while its synchronized copy of log_valid is 1 (specification 5.5)"
+
+# ----------------------------------------------------------------------------
+# Hand-off abstract
+# ----------------------------------------------------------------------------
+
+# make abstract copies the LEF and the Liberty models that make views builds
+# from the final database into abstract/base, where they are committed, from
+# the variant that is signed off (closure after the routed repair).
+[[rebuilt]]
+committed = "abstract/base/sched_pair.lef"
+built     = "build/views/$variant/sched_pair.lef"
+
+[[rebuilt]]
+committed = "abstract/base/sched_pair_*.lib"
+built     = "build/views/$variant/sched_pair_*.lib"

@@ -55,16 +55,21 @@ module fakeregfile_32x46 (
   int    upset_cycle[$];
   int    edges = 0;
 
-  // A netlist can give the instance an escaped name.
+  // A flat netlist names the instance with one escaped name, whose levels
+  // are joined by slashes (the flow's netlist) or by dots after a "u_"
+  // prefix (sign-off's gate-level copy). Both count as the hierarchy.
+  function automatic bit ends_with(string own, string tail);
+    return own.len() >= tail.len() && own.substr(own.len() - tail.len(), own.len() - 1) == tail;
+  endfunction
+
   function automatic bit ends_in(string instance_name);
     string own = "";
     for (int i = 0; i < path.len(); i++)
-      if (path[i] != "\\" && path[i] != " ")
+      if (path[i] == "/")
+        own = {own, "."};
+      else if (path[i] != "\\" && path[i] != " ")
         own = {own, path.substr(i, i)};
-    instance_name = {".", instance_name};
-    if (own.len() < instance_name.len())
-      return 1'b0;
-    return own.substr(own.len() - instance_name.len(), own.len() - 1) == instance_name;
+    return ends_with(own, {".", instance_name}) || ends_with(own, {".u_", instance_name});
   endfunction
 
   initial begin
