@@ -127,9 +127,12 @@ utl::info FLW 982 "$touched nets changed by repair lose their wires."
 global_route -end_incremental
 
 # A routed block's incremental detailed route can stop with DRT-1231 (a pin
-# without an access point) on a net that repair did not touch. The nets of
-# that pin's cell then lose their wires as well, and the route runs again.
+# without an access point) on a net that repair did not touch. The error
+# itself says only DRT-1231, so the pins are read from this run's log. The
+# nets of their cells then lose their wires as well, and the route runs again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+set log_seen 0
 for {set attempt 0} {1} {incr attempt} {
   if {![catch {detailed_route {*}$route_args} message]} {
     break
@@ -137,9 +140,15 @@ for {set attempt 0} {1} {incr attempt} {
   if {$attempt >= $::env(ECO_ROUTE_RESTARTS) || ![regexp {DRT-1231} $message]} {
     utl::error FLW 983 "Incremental detailed route failed: $message"
   }
+  after 2000
+  set channel [open $log_file r]
+  seek $channel $log_seen
+  set text [read $channel]
+  set log_seen [tell $channel]
+  close $channel
   set cleared 0
-  foreach {- inst_name} [regexp -all -inline {(?:instance|inst)\s+(\S+?)[/:]} $message] {
-    set inst [$block findInst $inst_name]
+  foreach {- pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
     if {$inst eq "NULL"} {
       continue
     }
@@ -152,7 +161,7 @@ for {set attempt 0} {1} {incr attempt} {
     }
   }
   if {$cleared == 0} {
-    utl::error FLW 984 "DRT-1231 named no cell with routed nets: $message"
+    utl::error FLW 984 "DRT-1231 named no cell with routed nets in $log_file."
   }
   utl::warn FLW 985 "DRT-1231: $cleared more nets lose their wires; routing again."
 }

@@ -196,3 +196,48 @@ Stage times
 On 8 threads: floorplan 1 min 29 s, placement 15 min 33 s (global placement 4 min 57 s), clock
 tree 15 min 18 s, global routing 16 min 1 s for the attempt that stopped and 23 min 10 s for the
 one that routed (pin access, 9 extra iterations, repair and reports).
+
+Sign-off
+========
+
+The full ``signoff run`` on the routed database (working tree of commit 6c8166c, 20 minutes on 8
+jobs) ended in SIGNOFF FAIL. Routing, DRC and LVS fail only on their stale rows of the pending
+list, which the run asks to remove, so they pass on their own. The verdicts and the misses:
+
+::
+
+    PASS  placement    4 of 4 items passed, 46 s
+    PASS  structure    7 of 7 items passed, 68 s
+    PASS  crossings    8 of 8 items passed, 158 s
+    OPEN  electrical   7 of 13 items passed, 290 s
+    OPEN  slack        33 of 36 items passed, 294 s
+    FAIL  lvs          7 of 8 items passed, 364 s
+    PASS  equiv        6 of 6 items passed, 476 s
+    FAIL  clocks       13 of 16 items passed, 787 s
+    PASS  rtl          7 of 7 items passed, 860 s
+    PASS  ir           2 of 2 items passed, 941 s
+    FAIL  routing      6 of 7 items passed, 993 s
+    FAIL  gatesim      22 of 24 items passed, 1017 s
+    FAIL  drc          3 of 4 items passed, 1064 s
+    OPEN  record       12 of 16 items passed, 0 s
+            fail setup/func/SS: -0.085888 ns (at least 0), u_sched_b/u_pick/grant_bank[0]$_SDFF_PP0_/QN to u_sched_b/u_rank/raa_request$_SDFF_PP0_/D; 775 of 20102 endpoints miss, by 20.99 ns in all
+            fail hold/func/FF: -0.00235 ns (at least 0), u_sched_a/u_issue/issue_tid[14]$_SDFF_PP0_/QN to u_compare/record_a_first[85]$_DFF_P_/D; 1 of 20095 endpoints miss, by 0.00235 ns in all
+            fail slew/func/SS: 675 pins over; worst u_ring/_1010_/B 0.4283 ns (at most 0.32)
+            fail port_skew/func/SS/core_clk: 0.061652 ns (at most 0.05555), u_sched_b/u_issue/issue_wbptr[4]$_SDFF_PP0_/CLK at 0.4561, mean 0.3945; 33 of 348 port registers over
+            fail slew/func/TT: 143.45 ps (at most 60), u_sched_b/u_issue/issue_tid[34]$_SDFF_PP0_/CLK; 136 of 9645 pins over
+
+Gate-level simulation failed only in the random run with upsets, at the synthesized and the
+final netlist alike: no upset took place, because the SRAM model looked for its instance as
+``...u_sched_a.u_payload.u_sram_read0.u_macro`` while sign-off's flat copy of the netlist names it
+``\u_u_sched_a.u_payload.u_sram_read0.u_macro``. The model now accepts that name and the flow's
+slash-joined one (commit d9371c1); the run passes on the synthesized netlist with the fix.
+
+Both clock misses lie on one gated clock, ``u_sched_b/u_issue/record_clock``, which clocks B's
+issue record registers. Its ICGx1 stands at (47.3, 73.2) um, while the tree's root
+and leaf buffers of that clock were legalized at the west edge of region B (x = 6.48 um), 77 um
+from the gate and up to 40 um from the 13 registers of the worst leaf. These long wires are the
+likely cause of the 143 ps of slew at TT and of the registers' late arrival. The flow's clock-tree
+stage does not place a gated clock's buffers by their sinks, so the fix belongs there.
+
+The rebuilt check erred because no abstract was committed yet; abstract/base now holds the views
+of this database.

@@ -51,7 +51,10 @@ r13  f828647     20          placement  -119.9    -21939   n/a     n/a       n/a
 r13  f828647     20          CTS        +1.2      0        +11.1   n/a       n/a   84,557  n/a
 r13  f828647     20          GRT (14)   n/a       n/a      n/a     4         n/a   n/a     n/a
 r13  f828647     20          GRT        +0.5      0        +13.0   0         n/a   88,224  n/a
-r13  f828647     20          DRT (15)   n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r13  f828647     20          DRT (15)   n/a       n/a      n/a     n/a       0     n/a     n/a
+r13  f828647     20          final (16) -85.9     -20988   -2.4    n/a       0     84,481  12,500
+p10  f828647     20          placement  n/a       n/a      n/a     n/a       n/a   n/a     n/a
+e1   f828647     20          ECO (17)   -3.3      n/a      -12.0   n/a       n/a   n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -98,9 +101,16 @@ most over A's west stack and the corridor west of it (runs/r12_route.rst).
 0.25 on M4 to M7 stopped with 4 edges left; repeated from the same tree with commit cfa500f's
 upper-layer adjustments, it routed without overflow (next row).
 
-(15) Detailed routing of r13: 44,460 violations after the first pass (r7: 44,613), 28.8 minutes
-on 12 threads, and 11,067 after the second, 42.5 minutes; the third pass was running when the
-records were written (runs/r13_route.rst).
+(15) Detailed routing of r13 to its end: 44,460 violations after the first pass (r7: 44,613) and
+none after pass 11, 3 hours 50 minutes on 12 threads (runs/r13_route.rst).
+
+(16) Fill, GDS and the full sign-off run on r13's routed database (SIGNOFF FAIL: gatesim, clocks,
+rebuilt and the stale rows of routing, drc and lvs; open: slack, electrical, record). Figures are
+sign-off's. DRC counts markers beyond a stock block's. p10 is the test command on commit d9371c1,
+whose placement equals r13's (runs/p10_ci.rst).
+
+(17) Trial e1: the revision 2 ECO on a copy of r13's global-route database, with placement
+estimates of the wires; equivalence and frozen pass (runs/e1_eco_trial.rst).
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
@@ -109,5 +119,7 @@ p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement
 full pass, built from commit 3622837, with trial r3), p5_ci.rst (the test command on a
 clean checkout of commit 6c4a7a4), p6_ci.rst (the same on commit 9c0b99f), p7_ci.rst (the same
 on commit 5edd130), p8_ci.rst (the same on commit 1c3105a), r7_route.rst (the third full pass, built from commit d785238) and r11_route.rst (the fourth,
-built from commit 5d31197, with trial t7) r12_route.rst (built from commit f828647) and r13_route.rst (built
-from commits bc3a98e and cfa500f).
+built from commit 5d31197, with trial t7) r12_route.rst (built from commit f828647), r13_route.rst (built
+from commits bc3a98e and cfa500f, routed to its end), p10_ci.rst (the test command on a clean
+checkout of commit d9371c1, with run p9 on 5089a68) and e1_eco_trial.rst (the revision 2 ECO on a
+copy of r13's global-route database).

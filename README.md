@@ -17,39 +17,39 @@ between them and the blocked corridor west of them, and the keep-out at the sout
 ## Targets and results
 
 Figures come from the runs named in the last column, all at SS with the 5% derates and the 10%
-macro derate unless stated. The base revision has no finished route yet. Run r7 (commit d785238,
-RTL of commit 3049df0) is the last one that went through its first detailed-routing pass to GDS
-and the full `signoff run` (SIGNOFF FAIL, runs/r7_route.rst), so the sign-off figures and
-signoff/pending are still r7's. Runs r11 to r13 (commits 5d31197, f828647, and bc3a98e with cfa500f) carry the
-fixed outline, the floorplan sized to the logic, the lower hold margin and three RTL changes
-after freeze, and reached global routing (runs/r11_route.rst, runs/r12_route.rst,
-runs/r13_route.rst). Run p8 is the test command on a clean checkout of commit 1c3105a (runs/p8_ci.rst). Every
-figure through the SRAMs rests on their typical-only Liberty view with a 10% derate, and is an
-estimate.
+macro derate unless stated. Run r13 (commit bc3a98e with the global-route settings of cfa500f,
+RTL of commit f828647) is the first run routed to its end: detailed routing ended with no
+violation after 11 passes in 3 hours 50 minutes, and its full `signoff run` (SIGNOFF FAIL, the
+working tree of commit 6c8166c) passes routing, DRC and LVS and misses setup, hold, slew, the
+clock tree's slew and port skew and the record (runs/r13_route.rst). signoff/pending holds those
+items. The routed repair stage (`make route-eco`) was running on r13's database when these
+figures were written, so no run is signed off yet. Run p10 is the test command on a clean
+checkout of commit d9371c1 (32 minutes, pass). Every figure through the SRAMs rests on their
+typical-only Liberty view with a 10% derate, and is an estimate.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | +0.5 ps at global routing after repair (r11: +8.5 ps); sign-off -75.5 ps on r7's first routing pass | runs r13, r11, r7; open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +13.0 ps at global routing; 3,196 hold buffers after the tree, 1,068 of them on scan inputs (r7: 7,590, 5,929 on scan inputs); sign-off +7.9 ps on r7 | runs r13, r11, r7 |
-| Eligibility reserve for the ECO | 40 ps, from the routed database | +50.7 ps (A) and +39.3 ps (B) at global routing (r11: +12.2 and +8.5 ps, before the RFM request was registered) | run r13, open |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | sign-off -85.9 ps on r13's routed database, 775 of 20,102 endpoints (TNS -20.99 ns), worst from B's pick grant to `raa_request`; +0.5 ps at global routing | run r13; open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off -2.4 ps on one endpoint (r13 routed); 3,196 hold buffers after the tree, 1,068 of them on scan inputs (r7: 7,590, 5,929) | run r13; open |
+| Eligibility reserve for the ECO | 40 ps, from the routed database | +22.4 ps (A) and +20.0 ps (B) on r13's extracted routed wires with the sign-off constraints (+50.7 and +39.3 ps at global routing); the cap's term takes about 40 ps (run e1) | runs r13, e1; open |
 | Row-hit throughput per sub-channel | 28.8 GB/s | 28.803 GB/s (A and B); revision 2 at L = 63: 28.803 GB/s | bench runs workload and cap_workload |
-| Placed cells | about 52,000; at most 104,000 | 78,844 placed with scan; 88,224 after global routing | run r13 |
+| Placed cells | about 52,000; at most 104,000 | 78,844 placed with scan; 84,481 routed; 73,986 logic cells synthesized (sign-off's count, buffers aside) | run r13 |
 | SLVT share | at most 25% | 18.0% of all cells placed | run p8, check_floorplan.py |
 | Outline | about 1.2:1, 54% start; die at most 21,000 um2 | 132.432 x 158.486 um die (20,988.6 um2), core 130.25 x 156.06 um (1.198), 55.8% start | run p8, check_floorplan.py |
 | Keep-out | 15 x 15 um south-west | placement and M1-M7 routing blockage, empty | run p8, check_floorplan.py |
 | Region channel | at least 4 um, shared logic only | 5.40 um, no scheduler cell in it | run p8, check_floorplan.py |
 | Layers | M1 to M7 | M2 to M7 signal, M7 top supply | flow/config.mk |
-| Global routing | no overflow | 0 overflowing edges after 9 extra iterations, 46.8% of resources, M2 at 64% (r11: 0 after 29 extra iterations; r12: 643 edges left) | runs r13, r11, r12 |
-| Detailed routing | no violation | 44,460 violations after r13's first pass (r7: 44,613) and 11,067 after its second; not run to its end | runs r13, r7, open |
-| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; SRAMs up to 71.7 ps before their region's mean at SS | run r13 |
-| Fault detection | within 6 cycles of B's command | at most 1 cycle, 339 faults, none missed; revision 2: 351 faults with 12 in the cap's registers, none missed | make fault-inject, make rev2-fault |
+| Global routing | no overflow | 0 overflowing edges after 9 extra iterations, 46.8% of resources (r11: 0 after 29; r12: 643 edges left) | runs r13, r11, r12 |
+| Detailed routing | no violation | 0 after pass 11 (44,460 after pass 0), 771,422 um of wire; sign-off's routing check passes | run r13 |
+| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; port skew 61.7 ps against 55.6 ps on 33 of 348 port registers, all on B's issue record clock | run r13; open |
+| Fault detection | within 6 cycles of B's command | at most 1 cycle, 339 faults, none missed; revision 2: 368 faults with 29 in the cap's registers, none missed, 2 of the 29 latent | make fault-inject, make rev2-fault |
 | Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops (r7); shift simulation passes on r7's final netlist | run r7, own checks |
 | No unknown control output after reset | none | none from core cycle 6, both revisions | scripts/four_state_sim.py |
-| Logic checks | structure, crossings, equivalence, RTL | pass on r7's routed netlist, with gate-level simulation | run r7, sign-off |
-| IR drop | 2% per rail at 1.5 mW per SRAM | 1.34% VDD, 0.95% VSS (r7, old floorplan) | run r7, sign-off |
-| DRC and LVS | clean | 698 deck markers in 16 rules; 2,577 shorts, from r7's unfinished route | run r7, open |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew up to 0.42 ns against 0.32 ns on 420 data pins at SS (r7) | run r7, open |
-| Power on the workload | for information | 94.8 mW (r7) | run r7, sign-off |
+| Logic checks | structure, crossings, equivalence, RTL | pass on r13's routed netlist; gate-level simulation passes but for the random run with upsets, whose SRAM model missed the netlist's instance names (fixed in d9371c1) | run r13, sign-off |
+| IR drop | 2% per rail at 1.5 mW per SRAM | 1.34% VDD, 0.95% VSS | run r13, sign-off |
+| DRC and LVS | clean | no marker beyond a stock block's (33,456 in 17 stock rules); no short or open | run r13, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew up to 0.43 ns against 0.32 ns on 675 data pins at SS; clock-pin slew 143 ps against 60 ps at TT on 136 pins of B's issue record clock | run r13; open |
+| Power on the workload | for information | 95.3 mW at TT, 77.7 mW of it in the SRAMs | run r13, sign-off |
 | Line and branch coverage | 90% | 99.5% lines, 98.9% branches; revision 2: 99.5%, 99.0% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; revision 2: 28 of 30, 20 of 20 | signoff mutants |
 
@@ -65,23 +65,28 @@ Closed: the specification, interface and integration notes; the design review ta
 S1 to S5, the models' findings M1 to M4, the mutant row V1, and C1 to C15 from the review of the
 read starvation cap's section against the requirements); the Murphi models, with the cap's runs;
 the reference model, with revision 2 behind a switch; the RTL at READ_DEPTH 20; the testbench,
-whose random run now flips every bit of every payload macro once and two bits of four words in
-both schedulers; the fault-injection testbench; the four-state check; the constraints of both
-modes; the fixed outline; restart of the flow stages by the content of their inputs (`make
-flow-stamps`); the flow through placement with scan, the clock tree to the plan and global
-routing; the routed repair stage on sign-off's parasitics (`make route-eco`, not yet run on a
-routed database); the hand-off views target (`make views`, tried on the clock-tree database); and
-revision 2's RTL patch, bench runs and fault injection on a patched copy (`make rev2-bench`,
-`make rev2-fault`), which pass.
+whose random run flips every bit of every payload macro once and two bits of four words in both
+schedulers; the fault-injection testbench; the four-state check; the constraints of both modes;
+the fixed outline; restart of the flow stages by the content of their inputs (`make
+flow-stamps`); the flow through placement with scan, the clock tree, global routing and detailed
+routing to its end (run r13: routing, DRC and LVS pass in sign-off); the hand-off views of the
+base variant (`make views`) and the committed abstract in abstract/base, which sign-off's rebuilt
+check compares with the views of r13; revision 2's RTL patch, bench runs and fault injection on a
+patched copy (`make rev2-bench`, `make rev2-fault`), which pass, with the run `cap_fault_inject`
+(two reads of one address that differ in the tid); and the revision 2 ECO stage on a global-route
+database (run e1: 72 flops and 8,853 gates added, 7,628 removed, 21 existing cells moved,
+sign-off's equivalence and frozen checks pass).
 
-Open, with r7's figures in signoff/pending: detailed routing to its end (r13's first two passes
-ended with 44,460 and 11,067 violations in 29 and 43 minutes on 12 threads, and the router was
-still running when this README was written), and with it routing, drc, lvs, slack and electrical, and the run record. The 40 ps eligibility reserve is not shown on a routed database.
-Revision 2's ECO on the routed base database is written (scripts/eco_cap_patch.py,
-flow/eco_cap.tcl, flow/eco_cap.mk, signoff/sched_pair-eco.toml, which validates) but has not yet
-produced revision 2's database, and flow/eco_cap.mk is not included in the Makefile. The
-committed timing and floorplan abstract of both revisions and release 1.0 are not done. The
-design is not signed off.
+Open: setup, hold and slew on r13's routed wires (signoff/pending), which the routed repair
+stage (`make route-eco` with the variant closure) was repairing when this README was written.
+Its repair on the extracted wires ended at +0.04 ps setup in the flow's constraints, and its
+incremental detailed route was still running; the closure variant has no sign-off run yet. The
+clock-pin slew and port skew of B's issue record clock need its tree buffers placed near their
+registers, which the clock-tree stage does not do for this gated clock (signoff/pending). The
+40 ps eligibility reserve is not met on routed wires (+22.4 and +20.0 ps), and revision 2's ECO
+has not run on a routed database, so revision 2 has no database, no views and no sign-off.
+`make signoff` from a clean checkout has not run; its route alone took 3 hours 50 minutes on 12
+threads. Release 1.0 is not done, and the design is not signed off.
 
 Known weaknesses: the placed slack of the pick and bank paths moves by more than 100 ps between
 placements (r11 +88.4 ps, r12 -134.3 ps, r13 -119.9 ps on the same floorplan), and repair after
@@ -93,9 +98,13 @@ repair reverted it converges but places 332 ps short (trial t7). Two mutants sur
 write-queue count bit that only a decrement below zero would set, and a refresh tick line into B
 that the 2-of-3 vote masks by design). A ring update in the first ring cycle after a core reset
 can load A and B differently; the ring master must avoid it (design review M4). The reference
-model does not log the payload-uncorrectable cause. The revision 2 run with two reads of one
-address and faults in the cap's registers is not written, and no mutant of the mutant run fell on
-the cap. A read can wait without limit behind a write stream that keeps the write queue above its
+model does not log the payload-uncorrectable cause. No mutant of the mutant run fell on the cap,
+and the 12 older cap faults on `cap_hit_stream` still count a fault without effect as a pass
+(the 17 of `cap_fault_inject` list it as latent). The extracted routed wires of r13 are 30 to 70 ps slower than global routing's estimate on the
+pick, bank and eligibility paths, so global routing's slack overstates what routing keeps. The
+incremental detailed route of the routed repair starts with thousands of violations around the
+repaired nets (8,367 after its first pass on r13) and can stop with DRT-1231 on nets that repair
+did not touch; the stage then clears those cells' nets and routes again. A read can wait without limit behind a write stream that keeps the write queue above its
 low mark, in both revisions, which is left to the QoS policy. The placed cell count is 1.5 times
 the plan's estimate (doc/specification.rst, section 7.1).
 
@@ -121,7 +130,9 @@ signoff/pending; own checks use keys without a colon there.
 | `make views`, `make abstract` | the hand-off views of a variant (GDS, netlist, LEF, SPEF, Liberty at SS, TT and FF, SDC of each mode) and the copy of its LEF and Liberty for committing |
 | `make flow-stamps`, `make flow-adopt` | what the next flow run keeps and reruns; stamps for an older build |
 | `make rev2`, `make rev2-bench`, `make rev2-fault` | revision 2's patched copy (eco/cap.patch, eco/tests.patch, eco/fault.patch), its function sign-off with the cap runs, and its fault injection |
-| `make signoff` | everything from a clean checkout, the own checks and the full sign-off |
+| `make eco-cap`, `make eco-cap-checks`, `make eco-cap-signoff` | the revision 2 ECO on the base variant's final database (ECO_CAP_START names another stage for a trial), its own targets (new flops on existing leaves and chains, scan shift) and its sign-off from the patched copy |
+| `make final-paths` | the endpoint groups of a routed variant on its sign-off run's SS parasitics |
+| `make signoff` | everything from a clean checkout for both revisions: `signoff-base` (flow, own checks, full sign-off), then `signoff-rev2` (ECO, its own targets, its sign-off) |
 | `make own-checks` | the own checks on the built database |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make fault-inject` | the fault-injection testbench |
@@ -142,8 +153,9 @@ changed. `make flow-adopt` stamps results built before stamps existed, on the ca
 the present inputs built them.
 
 Tools: the installed `signoff` command, which is the project's sign-off, OpenROAD-flow-scripts
-with the ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog 13, Python 3.11, and
-rumur (Debian package) for the protocol models. The build folder `build/` may be a link to a scratch disk.
+with the ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog 13, Python 3.11 with
+numpy and pycosat (pip packages, for the revision 2 ECO patch only), and rumur (Debian package)
+for the protocol models. The build folder `build/` may be a link to a scratch disk.
 
 ## Layout
 
@@ -157,5 +169,6 @@ rumur (Debian package) for the protocol models. The build folder `build/` may be
 | flow/ | the OpenROAD flow settings and floorplan, grid and region hooks |
 | scripts/ | the floorplan, four-state and scan shift checks, the own-check runner, the flow stamps and the hold buffer count |
 | eco/ | revision 2: the RTL, bench and fault patches and the cap case generator |
-| signoff/ | the sign-off configuration and the locked limits |
+| signoff/ | the sign-off configurations of both revisions, the locked limits and the pending list |
+| abstract/ | the committed LEF and Liberty abstract of the base revision, generated by `make views` and `make abstract` |
 | runs/ | the run table and the record of each run that decided something |
