@@ -230,7 +230,10 @@ Gate-level simulation failed only in the random run with upsets, at the synthesi
 final netlist alike: no upset took place, because the SRAM model looked for its instance as
 ``...u_sched_a.u_payload.u_sram_read0.u_macro`` while sign-off's flat copy of the netlist names it
 ``\u_u_sched_a.u_payload.u_sram_read0.u_macro``. The model now accepts that name and the flow's
-slash-joined one (commit d9371c1); the run passes on the synthesized netlist with the fix.
+slash-joined one (commit d9371c1). With the fix, sign-off's gate-level simulation alone was run
+again on this database and passed (24 of 24 items, 297 s), and the own checks passed
+(``make own-checks``: floorplan at placement, tree and routing, scan shift through 24 chains of
+9,645 flops in 830 cycles, four-state, fault bound).
 
 Both clock misses lie on one gated clock, ``u_sched_b/u_issue/record_clock``, which clocks B's
 issue record registers. Its ICGx1 stands at (47.3, 73.2) um, while the tree's root

@@ -105,7 +105,8 @@ upper-layer adjustments, it routed without overflow (next row).
 none after pass 11, 3 hours 50 minutes on 12 threads (runs/r13_route.rst).
 
 (16) Fill, GDS and the full sign-off run on r13's routed database (SIGNOFF FAIL: gatesim, clocks,
-rebuilt and the stale rows of routing, drc and lvs; open: slack, electrical, record). Figures are
+rebuilt and the stale rows of routing, drc and lvs; open: slack, electrical, record). Gatesim
+passed when run again with the SRAM model of commit d9371c1. Figures are
 sign-off's. DRC counts markers beyond a stock block's. p10 is the test command on commit d9371c1,
 whose placement equals r13's (runs/p10_ci.rst).
 

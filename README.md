@@ -43,9 +43,9 @@ typical-only Liberty view with a 10% derate, and is an estimate.
 | Detailed routing | no violation | 0 after pass 11 (44,460 after pass 0), 771,422 um of wire; sign-off's routing check passes | run r13 |
 | Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; port skew 61.7 ps against 55.6 ps on 33 of 348 port registers, all on B's issue record clock | run r13; open |
 | Fault detection | within 6 cycles of B's command | at most 1 cycle, 339 faults, none missed; revision 2: 368 faults with 29 in the cap's registers, none missed, 2 of the 29 latent | make fault-inject, make rev2-fault |
-| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops (r7); shift simulation passes on r7's final netlist | run r7, own checks |
+| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops; shift simulation passes on r13's final netlist (9,645 flops, 830 shift cycles) | run r13, own checks |
 | No unknown control output after reset | none | none from core cycle 6, both revisions | scripts/four_state_sim.py |
-| Logic checks | structure, crossings, equivalence, RTL | pass on r13's routed netlist; gate-level simulation passes but for the random run with upsets, whose SRAM model missed the netlist's instance names (fixed in d9371c1) | run r13, sign-off |
+| Logic checks | structure, crossings, equivalence, RTL | pass on r13's routed netlist; gate-level simulation passes (24 of 24, rerun with the SRAM model of commit d9371c1, whose upsets the first run missed) | run r13, sign-off |
 | IR drop | 2% per rail at 1.5 mW per SRAM | 1.34% VDD, 0.95% VSS | run r13, sign-off |
 | DRC and LVS | clean | no marker beyond a stock block's (33,456 in 17 stock rules); no short or open | run r13, sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | slew up to 0.43 ns against 0.32 ns on 675 data pins at SS; clock-pin slew 143 ps against 60 ps at TT on 136 pins of B's issue record clock | run r13; open |
