@@ -79,8 +79,10 @@ sign-off's equivalence and frozen checks pass).
 
 Open: setup, hold and slew on r13's routed wires (signoff/pending), which the routed repair
 stage (`make route-eco` with the variant closure) was repairing when this README was written.
-Its repair on the extracted wires ended at +0.04 ps setup in the flow's constraints, and its
-incremental detailed route was still running; the closure variant has no sign-off run yet. The
+Its repair read the flow's own extraction of the routed wires (6_final.spef, given by
+ECO_SIGNOFF in place of sign-off's parasitics so that it could start beside the sign-off run) and
+ended at +0.04 ps setup in the flow's constraints, and its incremental detailed route was still
+running; the closure variant has no sign-off run yet. The
 clock-pin slew and port skew of B's issue record clock need its tree buffers placed near their
 registers, which the clock-tree stage does not do for this gated clock (signoff/pending). The
 40 ps eligibility reserve is not met on routed wires (+22.4 and +20.0 ps), and revision 2's ECO
