@@ -239,8 +239,9 @@ Both clock misses lie on one gated clock, ``u_sched_b/u_issue/record_clock``, wh
 issue record registers. Its ICGx1 stands at (47.3, 73.2) um, while the tree's root
 and leaf buffers of that clock were legalized at the west edge of region B (x = 6.48 um), 77 um
 from the gate and up to 40 um from the 13 registers of the worst leaf. These long wires are the
-likely cause of the 143 ps of slew at TT and of the registers' late arrival. The flow's clock-tree
-stage does not place a gated clock's buffers by their sinks, so the fix belongs there.
+likely cause of the 143 ps of slew at TT and of the registers' late arrival. The buffers belong to
+region B's group already in the clock-tree database (4_cts.odb), so the region hooks do not move
+them; why the tree stage left them at the region's edge is not yet known.
 
 The rebuilt check erred because no abstract was committed yet; abstract/base now holds the views
 of this database.

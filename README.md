@@ -84,7 +84,8 @@ ECO_SIGNOFF in place of sign-off's parasitics so that it could start beside the 
 ended at +0.04 ps setup in the flow's constraints, and its incremental detailed route was still
 running; the closure variant has no sign-off run yet. The
 clock-pin slew and port skew of B's issue record clock need its tree buffers placed near their
-registers, which the clock-tree stage does not do for this gated clock (signoff/pending). The
+registers; the clock-tree stage left them at the west edge of region B, for a reason not yet
+found (signoff/pending). The
 40 ps eligibility reserve is not met on routed wires (+22.4 and +20.0 ps), and revision 2's ECO
 has not run on a routed database, so revision 2 has no database, no views and no sign-off.
 `make signoff` from a clean checkout has not run; its route alone took 3 hours 50 minutes on 12
