@@ -241,7 +241,17 @@ and leaf buffers of that clock were legalized at the west edge of region B (x = 
 from the gate and up to 40 um from the 13 registers of the worst leaf. These long wires are the
 likely cause of the 143 ps of slew at TT and of the registers' late arrival. The buffers belong to
 region B's group already in the clock-tree database (4_cts.odb), so the region hooks do not move
-them; why the tree stage left them at the region's edge is not yet known.
+them. The tree stage's log gives the clock's 105 sinks over 23 x 73 um of region B and an average
+sink wire of 75.6 um:
+
+::
+
+    [INFO CTS-0023]  Original sink region: [(29095, 1220), (52477, 74379)].
+    [INFO CTS-0101]  Average sink wire length 75.64 um
+
+The record registers are spread from the DFI pins to the comparator, so one gated tree of depth 2
+spans most of the region's height, and its buffers were then legalized at the region's edge. Why
+the legalizer put them there is not yet known.
 
 The rebuilt check erred because no abstract was committed yet; abstract/base now holds the views
 of this database.
