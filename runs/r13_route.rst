@@ -249,7 +249,7 @@ sink wire of 75.6 um:
     [INFO CTS-0023]  Original sink region: [(29095, 1220), (52477, 74379)].
     [INFO CTS-0101]  Average sink wire length 75.64 um
 
-The record registers are spread from the DFI pins to the comparator, so one gated tree of depth 2
+The record registers lie between the region's south edge and the channel, so one gated tree of depth 2
 spans most of the region's height, and its buffers were then legalized at the region's edge. Why
 the legalizer put them there is not yet known.
 
