@@ -76,5 +76,9 @@ Not run
 =======
 
 The trial database has no detailed routes, so the incremental routing of the stage, its finish
-and every layout and timing check of sign-off were not run on it. The scan shift of the trial
-netlist was not simulated in this run; the run of commit ba49b64 passed it with the earlier patch.
+and every layout and timing check of sign-off were not run on it. The shift simulation of the
+trial's netlist (written from its database) with the patched chain list passed:
+
+::
+
+    SCAN SHIFT PASS: 24 chains, 9717 flops, 844 shift cycles
