@@ -130,11 +130,12 @@ $(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/6_final.odb flow/picture.tcl
 
 SIGNOFF_OUT = build/signoff/full
 
-.PHONY: signoff signoff-base signoff-rev2 own-checks probe-checks
+.PHONY: signoff signoff-base signoff-closure signoff-rev2 own-checks probe-checks
 
 # Everything from a clean checkout, for both revisions: the base flow to GDS,
-# its own checks (scripts/own_checks.py) and the sign-off command, then the
-# revision 2 ECO on the base database, its own targets and its sign-off.
+# the routed repair on it (variant closure, the base revision that is handed
+# off), its views, own checks (scripts/own_checks.py) and sign-off, then the
+# revision 2 ECO on the closure database, its own targets and its sign-off.
 # Every step runs; the target fails if any does.
 signoff:
 	status=0; \
@@ -142,10 +143,20 @@ signoff:
 	$(MAKE) --no-print-directory signoff-rev2 || status=1; \
 	exit $$status
 
+# The routed repair reads the parasitics that the sign-off command extracts
+# from the routed base variant (flow/route_eco.mk).
 signoff-base: final
 	status=0; \
-	$(PYTHON) scripts/own_checks.py --variant $(FLOW_VARIANT) || status=1; \
-	signoff run signoff/sched_pair.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/sched_pair.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory route-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-closure || status=1; \
+	exit $$status
+
+signoff-closure:
+	status=0; \
+	$(MAKE) --no-print-directory -j 4 views FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(PYTHON) scripts/own_checks.py --variant $(ECO_VARIANT) || status=1; \
+	signoff run signoff/sched_pair.toml -D variant=$(ECO_VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 signoff-rev2: eco-cap

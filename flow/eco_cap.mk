@@ -3,14 +3,16 @@
 # ----------------------------------------------------------------------------
 # Included by the Makefile after the flow's variables. make eco-cap
 # synthesizes the patched copy with the base settings, lists both netlists,
-# patches the base variant's database (flow/eco_cap.tcl) into the variant
-# rev2, and from a routed start runs the finish stage and the GDS.
+# patches the signed-off base database (variant ECO_CAP_BASE, the routed
+# repair's closure) with flow/eco_cap.tcl into the variant rev2, and from a
+# routed start runs the finish stage and the GDS.
 
 ifndef REV2_SOURCE
 include eco/rev2.mk
 endif
 
 ECO_CAP_VARIANT      ?= rev2
+ECO_CAP_BASE         ?= $(ECO_VARIANT)
 ECO_CAP_START        ?= 6_final.odb
 ECO_CAP_MAX_MOVED    ?= 300
 ECO_CAP_HOLD_MARGIN  ?= 13
@@ -58,13 +60,13 @@ $(ECO_CAP_LISTINGS)/base.txt: $(FLOW_WORK)/results/asap7/sched_pair/base/1_synth
 	$(FLOW_CMD) FLOW_VARIANT=base NUM_CORES=1 run RUN_SCRIPT=flow/eco_cap_netlist.tcl \
 	  RUN_LOG_NAME_STEM=eco_cap_netlist ECO_NETLIST_OUT=$(abspath $@)
 
-# The ECO on the base variant's database. ECO_CAP_START names another stage
-# of the base variant for a trial (5_1_grt.odb, 4_cts.odb). A routed start is
+# The ECO on the signed-off base database. ECO_CAP_START names another stage
+# for a trial, with ECO_CAP_BASE=base (5_1_grt.odb, 4_cts.odb). A routed start is
 # written as the variant's 5_route.odb, which the finish stage fills,
 # reports and streams.
 eco-cap: $(ECO_CAP_LISTINGS)/$(ECO_CAP_VARIANT).txt $(ECO_CAP_LISTINGS)/base.txt \
-  $(FLOW_WORK)/results/asap7/sched_pair/base/$(ECO_CAP_START)
-	$(FLOW_CMD) FLOW_VARIANT=base NUM_CORES=$(ECO_CAP_THREADS) CORNERS='slow fast' run RUN_SCRIPT=flow/eco_cap.tcl \
+  $(FLOW_WORK)/results/asap7/sched_pair/$(ECO_CAP_BASE)/$(ECO_CAP_START)
+	$(FLOW_CMD) FLOW_VARIANT=$(ECO_CAP_BASE) NUM_CORES=$(ECO_CAP_THREADS) CORNERS='slow fast' run RUN_SCRIPT=flow/eco_cap.tcl \
 	  RUN_LOG_NAME_STEM=eco_cap $(ECO_CAP_SETTINGS)
 	$(if $(filter 6_final.odb 5_route.odb,$(ECO_CAP_START)), \
 	  $(FLOW_CMD) NUM_CORES=$(ECO_CAP_THREADS) CORNERS='slow fast' FLOW_VARIANT=$(ECO_CAP_VARIANT) do-finish do-gds)

@@ -2,19 +2,22 @@
 # route_eco.mk      Repair on the routed database with sign-off parasitics
 # ----------------------------------------------------------------------------
 # Included by the Makefile. make route-eco repairs the routed base variant on
-# the parasitics of its full sign-off run and writes the variant closure, then
+# the parasitics that the sign-off command extracted from it (ECO_SIGNOFF,
+# written by 'signoff run --only parasitics' in make signoff-base) and
+# writes the variant closure, then
 # the flow's finish stage fills it, writes its final report and streams the
 # GDS. Sign-off then runs on it with -D variant=closure.
 
 ECO_VARIANT        ?= closure
-ECO_SIGNOFF        ?= $(SIGNOFF_OUT)
+ECO_SIGNOFF        ?= build/signoff/base
 ECO_HOLD_MARGIN    ?= 5
+ECO_SETUP_MARGIN   ?= 10
 ECO_ROUTE_RESTARTS ?= 3
 
 ECO_SETTINGS = ECO_VARIANT=$(ECO_VARIANT) \
   ECO_SPEF_SLOW=$(abspath $(ECO_SIGNOFF))/parasitics/SS.spef \
   ECO_SPEF_FAST=$(abspath $(ECO_SIGNOFF))/parasitics/FF.spef \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_RESTARTS=$(ECO_ROUTE_RESTARTS)
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUTE_RESTARTS=$(ECO_ROUTE_RESTARTS)
 
 .PHONY: route-eco
 

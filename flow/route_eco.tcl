@@ -19,6 +19,8 @@ file mkdir $out_dir
 
 # Repair works on the sign-off run's extracted wires, so that it sees what
 # sign-off sees. The flow's own estimate of the routed wires is not used.
+# Nets that repair adds or changes have no extracted wires until they are
+# routed, so setup is repaired to ECO_SETUP_MARGIN (make route-eco).
 foreach {corner spef} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
   if {![file exists $spef]} {
     utl::error FLW 980 "Sign-off parasitics $spef are missing; run the full sign-off on the routed variant first."
@@ -54,7 +56,7 @@ proc ::net_pins {net} {
 
 array set pins_before {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set pins_before([$net getName]) [::net_pins $net]
@@ -78,9 +80,17 @@ foreach inst [$block getInsts] {
 
 source flow/regions.tcl
 
+# Gated clock subtrees whose buffers stand far from their gate and registers
+# are re-placed and balanced first (flow/clock_eco.tcl), so that repair sees
+# their new arrivals. Their cells stay free in legalization.
+source flow/clock_eco.tcl
+set clock_cells [::clock_eco_subtrees]
+::eco_summary clock
+
 repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+::eco_summary repaired
 
 # A resized cell can overlap its neighbours, so it stays free to move.
 # Repair may also have removed cells, which are looked up by name.
@@ -91,14 +101,14 @@ foreach name [array names master_before] {
   if {$inst eq "NULL"} {
     continue
   }
-  if {[[$inst getMaster] getName] ne $master_before($name)} {
+  if {[[$inst getMaster] getName] ne $master_before($name) || $name in $clock_cells} {
     incr resized
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-utl::info FLW 986 "$resized resized cells are legalized with the new ones."
+utl::info FLW 986 "$resized resized or re-placed cells are legalized with the new ones."
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -111,7 +121,7 @@ check_placement
 
 set touched 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set name [$net getName]

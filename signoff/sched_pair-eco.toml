@@ -13,6 +13,7 @@ patience = 4
 
 [vars]
 variant = "rev2"
+base    = "closure"
 stage   = "6_final"
 flow    = "../../flow/results/asap7/sched_pair"
 
@@ -25,7 +26,8 @@ gds   = "$flow/$variant/6_final.gds"
 # Frozen base database
 # ----------------------------------------------------------------------------
 
-# The base revision's routed database is the start. The patch replaces gates
+# The base revision's signed-off database (variant closure, the routed base
+# after its routed repair, flow/route_eco.tcl) is the start. The patch replaces gates
 # of the read queues' candidate cones, and the new flops (oldest_read,
 # wait_count and starved in the read queues, limit in the parameter shadows,
 # limit_ring in the ring) join existing clock leaves as new sinks. The
@@ -34,7 +36,7 @@ gds   = "$flow/$variant/6_final.gds"
 # queues, the parameter shadows and the ring may move, at most 300 of them
 # (flow/eco_cap.tcl); the replaced gates of all five modules go.
 [frozen]
-start  = "$flow/base/6_final.odb"
+start  = "$flow/$base/6_final.odb"
 keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["u_sched_*.u_read_queue.*", "u_sched_*.u_params.*", "u_ring.*",
           "u_sched_*.u_signature.*", "u_sched_*.u_decode.*"]
