@@ -194,8 +194,19 @@ PLACED_ODB    = $(FLOW_RESULTS)/3_place.odb
 
 # The README's test command: function, fault injection, four-state reset,
 # flow to placement with scan, the own checks' probes, early sign-off of the
-# placed database
-ci: ci-function fault-inject four-state flow-ci probe-checks ci-early
+# placed database. The layout stream (flow to placement, probes, early
+# sign-off) and the RTL stream (function, fault injection, four-state) share
+# nothing, so they run side by side, two jobs at a time, with each job's
+# output kept together. The flow's thread count stays fixed, so its
+# placement is the same as when run alone.
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-layout ci-rtl
+
+.PHONY: ci-layout ci-rtl
+
+ci-layout: flow-ci probe-checks ci-early
+
+ci-rtl: ci-function fault-inject four-state
 
 ci-function:
 	signoff run signoff/sched_pair.toml --only lock,design,bench,coverage,mutants \
