@@ -79,7 +79,7 @@ proc ::net_pins {net} {
 }
 array set pins_before {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
     set pins_before([$net getName]) [::net_pins $net]
   }
 }
@@ -509,10 +509,11 @@ if {[llength $moved] > $max_moved} {
 # Incremental routing
 # ----------------------------------------------------------------------------
 
-# Nets whose pins changed or moved lose their wires and are routed again.
+# Nets whose pins changed or moved lose their wires and are routed again,
+# clock leaves with new flops among them.
 set touched 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set name [$net getName]
@@ -529,10 +530,14 @@ if {$routed || $guided} {
   global_route -end_incremental
 }
 # An incremental detailed route can stop with DRT-1231 (a pin without an
-# access point) on a net that the ECO did not touch. The nets of that pin's
-# cell then lose their wires as well, and the route runs again.
+# access point) on a net that the ECO did not touch. The error itself says
+# only DRT-1231, so the pins are read from this run's log, as in
+# flow/route_eco.tcl. The nets of their cells then lose their wires as well,
+# and the route runs again.
 if {$routed} {
   set route_args [list -output_drc $reports/5_eco_cap_drc.rpt -verbose 1]
+  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  set log_seen 0
   for {set attempt 0} {1} {incr attempt} {
     if {![catch {detailed_route {*}$route_args} message]} {
       break
@@ -540,9 +545,15 @@ if {$routed} {
     if {$attempt >= $::env(ECO_ROUTE_RESTARTS) || ![regexp {DRT-1231} $message]} {
       utl::error FLW 1016 "Incremental detailed route failed: $message"
     }
+    after 2000
+    set channel [open $log_file r]
+    seek $channel $log_seen
+    set text [read $channel]
+    set log_seen [tell $channel]
+    close $channel
     set cleared 0
-    foreach {- inst_name} [regexp -all -inline {(?:instance|inst)\s+(\S+?)[/:]} $message] {
-      set inst [$block findInst $inst_name]
+    foreach {- pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
       if {$inst eq "NULL"} {
         continue
       }
@@ -555,7 +566,7 @@ if {$routed} {
       }
     }
     if {$cleared == 0} {
-      utl::error FLW 1017 "DRT-1231 named no cell with routed nets: $message"
+      utl::error FLW 1017 "DRT-1231 named no cell with routed nets in $log_file."
     }
     utl::warn FLW 1018 "DRT-1231: $cleared more nets lose their wires; routing again."
   }
