@@ -31,6 +31,17 @@ $(REV2_STAMP): $(REV2_TRACKED) $(REV2_PATCHES) eco/rev2.mk
 	done
 	touch $@
 
+# Content of the copy's synthesis inputs (RTL, constraints, flow settings and
+# scripts, design.json). The file is rewritten only when that content
+# changes, so that an edit elsewhere, which rebuilds the copy, does not
+# synthesize revision 2 again (flow/eco_cap.mk).
+REV2_SYNTH_INPUTS = $(REV2_WORK)/synth_inputs.sha256
+
+$(REV2_SYNTH_INPUTS): $(REV2_STAMP)
+	cd $(REV2_SOURCE) && find rtl constraints flow design.json -type f | LC_ALL=C sort | \
+	  xargs sha256sum > $(CURDIR)/$@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Function sign-off of the copy, with its results beside the base runs
 rev2-bench: rev2
 	cd $(REV2_SOURCE) && signoff run signoff/sched_pair.toml --only design,bench,coverage,mutants \

@@ -46,7 +46,7 @@ ECO_CAP_SETTINGS = ECO_START=$(ECO_CAP_START) \
 
 eco-cap-synth: $(ECO_CAP_SYNTH)/1_synth.odb
 
-$(ECO_CAP_SYNTH)/1_synth.odb: $(REV2_STAMP) flow/config.mk
+$(ECO_CAP_SYNTH)/1_synth.odb: $(REV2_SYNTH_INPUTS) flow/config.mk
 	files=$$($(PYTHON) -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
 	  $(REV2_SOURCE)/design.json $(REV2_SOURCE)); \
 	$(ECO_CAP_FLOW) NUM_CORES=8 VERILOG_FILES="$$files" synth
