@@ -691,6 +691,37 @@ keeps the larger margin. ``flow/clock_report.tcl`` reports the tree's separation
 per clock, corner and region, the macros' offsets and the port registers' offsets from the mean,
 after the tree and after global routing.
 
+7.8 Routed repair
+-----------------
+
+The routed base variant is repaired once more on the wires that sign-off extracts from it
+(``make route-eco``, ``flow/route_eco.tcl``), and the result is the variant ``closure``, the base
+revision that is signed off and handed off. The stage reads the sign-off command's parasitics of
+the routed base variant at SS and FF, so that it starts from sign-off's own slack, slew and clock
+arrivals. It then:
+
+- re-places every gated clock subtree whose root buffer stands more than 50 um from its clock gate
+  (``flow/clock_eco.tcl``): the root goes beside the gate, each leaf buffer to the mean place of its
+  registers, and BUFx12 delay buffers between gate and root bring the subtree's mean register
+  arrival to that of the other registers of its region. The subtree's nets are replaced by new
+  ones, so that the old wires' parasitics leave with them;
+- repairs slew and capacitance, then setup to a 10 ps margin, since the nets that repair adds or
+  changes carry no wire until they are routed, then hold to a 5 ps margin;
+- legalizes only the new, resized and re-placed cells, with every other cell locked;
+- removes the wires of every signal and clock net whose pins changed or moved, and routes them
+  again by incremental global and detailed routing. A detailed route that stops with DRT-1231 (a
+  pin without an access point) has the nets of that pin's cell unrouted as well and runs again;
+- fills the rows and connects the supplies. The flow's finish stage then writes the final report,
+  the netlist and the GDS.
+
+In run r13 the tree builder's subtree below B's issue record gate had its root buffer 77 um from
+the gate, at the west edge of region B, and leaf buffers up to 36 um from their registers: the
+gate (ICGx1) drove the long wire with a 188 ps slew, and the subtree's port registers arrived up
+to 61.7 ps after the mean of all port registers at SS (sign-off's limit: 55.6 ps). The next
+farthest root stands 39 um from its gate. The stage took the subtree's mean arrival from
+477.8 ps to 314.0 ps by the re-placement and to 406.9 ps with four delay buffers, against
+416.3 ps for region B, with its new nets still unrouted.
+
 8 Read starvation cap (revision 2)
 ==================================
 
