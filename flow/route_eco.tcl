@@ -69,12 +69,17 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Repair takes the cells that every flow stage takes (DONT_USE_CELLS).
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 # Existing cells stay where they are. Repair adds and resizes cells, and
 # only those are legalized.
-array set master_before {}
+array set ::master_before {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    set master_before([$inst getName]) [[$inst getMaster] getName]
+    set ::master_before([$inst getName]) [[$inst getMaster] getName]
   }
 }
 
@@ -92,28 +97,108 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 ::eco_summary repaired
 
-# A resized cell can overlap its neighbours, so it stays free to move.
-# Repair may also have removed cells, which are looked up by name.
-set locked {}
-set resized 0
-foreach name [array names master_before] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    continue
+# A new cell outside both schedulers that repair left inside a fence goes to
+# the shared area (the strip or the channel) at the point nearest the mean
+# place of its shared neighbours, where its wires lead. The region hook would
+# otherwise move it to the shared point nearest its own place: in run r14 a
+# hold buffer on the net from scan_in[21], at the south edge, to a flop in
+# the west strip went to the channel, 75 um north of both.
+proc ::place_shared_cells {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set shared_boxes {}
+  foreach name {shared_strip channel} {
+    lappend shared_boxes [lmap value $::floorplan($name) {expr {round($value * $dbu)}}]
   }
-  if {[[$inst getMaster] getName] ne $master_before($name) || $name in $clock_cells} {
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set fenced {}
+  foreach group [list [$block findGroup group_a] [$block findGroup group_b]] {
+    lappend fenced {*}[::region_boxes $group]
   }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[info exists ::master_before([$inst getName])] || [$inst getGroup] ne "NULL"
+        || [[$inst getMaster] getType] ne "CORE" || [regexp {^u_sched_[ab][/.]} [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set inside 0
+    foreach fence $fenced {
+      lassign $fence x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      continue
+    }
+    set sx 0.0
+    set sy 0.0
+    set n 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell ne $inst && [$cell getGroup] eq "NULL" && [$cell isPlaced]} {
+          lassign [$cell getLocation] ox oy
+          set sx [expr {$sx + $ox}]
+          set sy [expr {$sy + $oy}]
+          incr n
+        }
+      }
+    }
+    if {$n == 0} {
+      continue
+    }
+    $inst setLocation [expr {round($sx / $n)}] [expr {round($sy / $n)}]
+    ::move_into $inst $shared_boxes
+    incr moved
+  }
+  utl::info FLW 987 "$moved new shared cells placed beside their shared neighbours."
 }
-utl::info FLW 986 "$resized resized or re-placed cells are legalized with the new ones."
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# Existing cells stay where they are: only new, resized and re-placed cells
+# are legalized. A resized cell can overlap its neighbours, so it stays free
+# to move. Repair may also have removed cells, which are looked up by name.
+proc ::legalize_changed {clock_cells} {
+  set block [ord::get_db_block]
+  set locked {}
+  set resized 0
+  foreach name [array names ::master_before] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $::master_before($name) || $name in $clock_cells} {
+      incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  utl::info FLW 986 "$resized resized or re-placed cells are legalized with the new ones."
+  ::place_shared_cells
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
-check_placement
+::legalize_changed $clock_cells
+
+# Repair saw the nets that it added or changed without wires. Once they have
+# their places, slew and capacitance are repaired again on placement
+# estimates of every net, with a 10% margin, since estimates read lower
+# than extracted routed wires: in run r14 two hold buffers (HB1xp67) that
+# repair had given long nets reached 0.46 and 0.69 ns of slew. The new cells
+# are legalized in the same way.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+::eco_summary "placed (estimated wires)"
+::legalize_changed $clock_cells
 
 # ----------------------------------------------------------------------------
 # Incremental routing
