@@ -196,11 +196,19 @@ PLACED_ODB    = $(FLOW_RESULTS)/3_place.odb
 # flow to placement with scan, the own checks' probes, early sign-off of the
 # placed database. The layout stream (flow to placement, probes, early
 # sign-off) and the RTL stream (function, fault injection, four-state) share
-# nothing, so they run side by side, two jobs at a time, with each job's
-# output kept together. The flow's thread count stays fixed, so its
-# placement is the same as when run alone.
+# nothing, so they run side by side as two make runs, each serial inside
+# (the flow's own makefile is not safe under -j: with -j 2 it looked for
+# 2_1_floorplan.sdc before the floorplan had written it). The RTL stream's
+# output follows the layout stream's; the target fails if either fails.
+# The flow's thread count stays fixed, so its placement does not change.
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-layout ci-rtl
+	@mkdir -p build
+	$(MAKE) --no-print-directory ci-rtl > build/ci-rtl.log 2>&1 & rtl=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$rtl; rtl_status=$$?; \
+	echo "---- RTL stream (build/ci-rtl.log) ----"; cat build/ci-rtl.log; \
+	echo "layout stream exit $$layout, RTL stream exit $$rtl_status"; \
+	test $$layout -eq 0 && test $$rtl_status -eq 0
 
 .PHONY: ci-layout ci-rtl
 
