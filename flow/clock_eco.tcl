@@ -226,3 +226,66 @@ proc ::clock_eco_subtrees {} {
   }
   return $changed
 }
+
+# ----------------------------------------------------------------------------
+# Leaf buffers far from their registers
+# ----------------------------------------------------------------------------
+
+# A leaf buffer (one that drives only registers, gates and dummy loads) that
+# stands more than CLOCK_ECO_LEAF_REACH_UM from the mean place of its
+# registers moves there. In run r14 the leaves of the shared registers in the
+# west strip stood up to 55 um south of their registers, at the region's
+# edge, and the ring's log clock leaves up to 40 um from theirs; 88 clock pins
+# had more than sign-off's 60 ps of slew at TT. The macros' own clock buffers
+# are left alone, since flow/clock_repair.tcl places them by arrival. The
+# moved leaves' nets, and the nets that feed them, are renewed as above.
+set ::clock_eco_leaf_reach_um 20.0
+
+proc ::clock_eco_leaves {skip} {
+  set block [ord::get_db_block]
+  set moved {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf* $name] || [string match clkbuf_macro* $name] || $name in $skip} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+          && ![string match clkload* [[$iterm getInst] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf} {
+      continue
+    }
+    set center [::clock_eco_center [$output getNet]]
+    if {$center eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {(abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])) / double($dbu)}]
+    if {$reach <= $::clock_eco_leaf_reach_um} {
+      continue
+    }
+    $inst setLocation {*}$center
+    $inst setPlacementStatus PLACED
+    lappend moved $name
+    dict set nets [[$inst findITerm A] getNet] 1
+    dict set nets [$output getNet] 1
+    utl::info FLW 991 [format "%s: leaf buffer %.1f um from its registers' mean place, moved there." $name $reach]
+  }
+  foreach net [dict keys $nets] {
+    ::clock_eco_renew $net
+  }
+  sta::delays_invalid
+  utl::info FLW 992 "[llength $moved] leaf buffers moved to their registers."
+  return $moved
+}

@@ -86,10 +86,12 @@ foreach inst [$block getInsts] {
 source flow/regions.tcl
 
 # Gated clock subtrees whose buffers stand far from their gate and registers
-# are re-placed and balanced first (flow/clock_eco.tcl), so that repair sees
-# their new arrivals. Their cells stay free in legalization.
+# are re-placed and balanced first, then leaf buffers far from their
+# registers move to them (flow/clock_eco.tcl), so that repair sees the new
+# arrivals. Their cells stay free in legalization.
 source flow/clock_eco.tcl
 set clock_cells [::clock_eco_subtrees]
+lappend clock_cells {*}[::clock_eco_leaves $clock_cells]
 ::eco_summary clock
 
 repair_design -slew_margin 0 -cap_margin 0
