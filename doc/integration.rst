@@ -362,19 +362,22 @@ flip-flop and the request inputs end at the codeword register.
 
 ``make views`` builds the views below from the final database of a flow variant into
 ``build/views/VARIANT/``, and ``make abstract`` copies the LEF and the Liberty files for
-committing. None is built yet as a hand-off view, because the routing of the base revision is not
-finished. Run r7 wrote a GDS and a final netlist from its first routing pass, and these are not
-hand-off views.
+committing. The hand-off variant of the base revision is ``closure``, the routed database after
+the routed repair (sched_pair Specification, section 7.8), once it is signed off. The views have
+been built from run r13's routed database (variant base) and from run r14's repaired one
+(variant closure); neither is signed off, so neither set is a hand-off view yet. The committed
+abstract in ``abstract/base`` is r13's, and sign-off's rebuilt check compares it with the views
+of the variant that it signs off.
 
 ===========  ================================  ===========================================
 View         Corners or modes                  State
 ===========  ================================  ===========================================
-GDS          one                               not built (run r7's is not signed off)
-LEF          one                               not built
-Liberty      SS, TT and FF                     not built
-Netlist      one, with scan                    not built (run r7's is not signed off)
-SPEF         one                               not built
-SDC          func and shift                    the constraints of both modes exist
+GDS          one                               built by ``make views`` (r13, r14)
+LEF          one                               built; r13's committed in ``abstract/base``
+Liberty      SS, TT and FF                     built; r13's committed in ``abstract/base``
+Netlist      one, with scan                    built by ``make views`` (r13, r14)
+SPEF         one                               built by ``make views`` (r13, r14)
+SDC          func and shift                    copied from ``constraints/`` by ``make views``
 ===========  ================================  ===========================================
 
 The kit has one set of extraction rules, so one SPEF serves every corner. Each Liberty model is

@@ -18,38 +18,41 @@ between them and the blocked corridor west of them, and the keep-out at the sout
 
 Figures come from the runs named in the last column, all at SS with the 5% derates and the 10%
 macro derate unless stated. Run r13 (commit bc3a98e with the global-route settings of cfa500f,
-RTL of commit f828647) is the first run routed to its end: detailed routing ended with no
-violation after 11 passes in 3 hours 50 minutes, and its full `signoff run` (SIGNOFF FAIL, the
-working tree of commit 6c8166c) passes routing, DRC and LVS and misses setup, hold, slew, the
-clock tree's slew and port skew and the record (runs/r13_route.rst). signoff/pending holds those
-items. The routed repair stage (`make route-eco`) was running on r13's database when these
-figures were written, so no run is signed off yet. Run p10 is the test command on a clean
-checkout of commit d9371c1 (32 minutes, pass). Every figure through the SRAMs rests on their
-typical-only Liberty view with a 10% derate, and is an estimate.
+RTL of commit f828647) is the first run routed to its end (detailed routing clean after 11 passes
+in 3 hours 50 minutes). Run r14 is the routed repair stage (`make route-eco`, commit 44762fb) on
+r13's database with sign-off's parasitics of r13: it re-placed B's issue record clock subtree,
+repaired slew, setup and hold, and routed the 801 changed nets again to no violation. Its full
+`signoff run` (working tree of commit 510ad47) is SIGNOFF OPEN: 26 checks pass, DRC, LVS, routing
+and gate-level simulation among them, and hold and port skew now pass; setup, slew and clock-pin
+slew stay open (runs/r14_closure.rst, signoff/pending). Run r15, the same stage with the fixes
+that r14's sign-off pointed to (commits c72ed5c and 5e59d52), was in detailed routing when these
+figures were written, so no run is signed off yet. Run p10 is the test command on a clean checkout
+of commit d9371c1 (32 minutes, pass). Every figure through the SRAMs rests on their typical-only
+Liberty view with a 10% derate, and is an estimate.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | sign-off -85.9 ps on r13's routed database, 775 of 20,102 endpoints (TNS -20.99 ns), worst from B's pick grant to `raa_request`; +0.5 ps at global routing | run r13; open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off -2.4 ps on one endpoint (r13 routed); 3,196 hold buffers after the tree, 1,068 of them on scan inputs (r7: 7,590, 5,929) | run r13; open |
-| Eligibility reserve for the ECO | 40 ps, from the routed database | +22.4 ps (A) and +20.0 ps (B) on r13's extracted routed wires with the sign-off constraints (+50.7 and +39.3 ps at global routing); the cap's term takes about 40 ps (run e1) | runs r13, e1; open |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | sign-off -142.7 ps after the routed repair, 345 of 20,102 endpoints (TNS -10.54 ns), through an HB1xp67 that the repair inserted; r13 before it: -85.9 ps, 775 endpoints | run r14; open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off +1.6 ps at FF after the routed repair (r13: -2.4 ps); 3,196 hold buffers after the tree, 1,068 of them on scan inputs (r7: 7,590, 5,929) | run r14 |
+| Eligibility reserve for the ECO | 40 ps, from the routed database | +71.2 ps (A) and +17.3 ps (B) on r14's extracted wires with the sign-off constraints (r13: +22.4 and +20.0 ps); the cap's term takes about 40 ps (run e1) | runs r14, e1; open |
 | Row-hit throughput per sub-channel | 28.8 GB/s | 28.803 GB/s (A and B); revision 2 at L = 63: 28.803 GB/s | bench runs workload and cap_workload |
-| Placed cells | about 52,000; at most 104,000 | 78,844 placed with scan; 84,481 routed; 73,986 logic cells synthesized (sign-off's count, buffers aside) | run r13 |
+| Placed cells | about 52,000; at most 104,000 | 78,844 placed with scan; 84,572 after the routed repair; 73,986 logic cells synthesized (sign-off's count, buffers aside) | runs r13, r14 |
 | SLVT share | at most 25% | 18.0% of all cells placed | run p8, check_floorplan.py |
 | Outline | about 1.2:1, 54% start; die at most 21,000 um2 | 132.432 x 158.486 um die (20,988.6 um2), core 130.25 x 156.06 um (1.198), 55.8% start | run p8, check_floorplan.py |
 | Keep-out | 15 x 15 um south-west | placement and M1-M7 routing blockage, empty | run p8, check_floorplan.py |
 | Region channel | at least 4 um, shared logic only | 5.40 um, no scheduler cell in it | run p8, check_floorplan.py |
 | Layers | M1 to M7 | M2 to M7 signal, M7 top supply | flow/config.mk |
 | Global routing | no overflow | 0 overflowing edges after 9 extra iterations, 46.8% of resources (r11: 0 after 29; r12: 643 edges left) | runs r13, r11, r12 |
-| Detailed routing | no violation | 0 after pass 11 (44,460 after pass 0), 771,422 um of wire; sign-off's routing check passes | run r13 |
-| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; port skew 61.7 ps against 55.6 ps on 33 of 348 port registers, all on B's issue record clock | run r13; open |
+| Detailed routing | no violation | 0 after pass 11 (44,460 after pass 0), 771,422 um of wire; after the routed repair 0 after pass 10 (10,237 after pass 0), 771,851 um; sign-off's routing check passes | runs r13, r14 |
+| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; port skew 44.4 ps against 55.6 ps after the routed repair re-placed B's issue record subtree (r13: 61.7 ps) | run r14 |
 | Fault detection | within 6 cycles of B's command | at most 1 cycle, 339 faults, none missed; revision 2: 368 faults with 29 in the cap's registers, none missed, 2 of the 29 latent | make fault-inject, make rev2-fault |
-| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops; shift simulation passes on r13's final netlist (9,645 flops, 830 shift cycles) | run r13, own checks |
+| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops; shift simulation passes on r14's final netlist (9,645 flops, 830 shift cycles) | run r14, own checks |
 | No unknown control output after reset | none | none from core cycle 6, both revisions | scripts/four_state_sim.py |
-| Logic checks | structure, crossings, equivalence, RTL | pass on r13's routed netlist; gate-level simulation passes (24 of 24, rerun with the SRAM model of commit d9371c1, whose upsets the first run missed) | run r13, sign-off |
-| IR drop | 2% per rail at 1.5 mW per SRAM | 1.34% VDD, 0.95% VSS | run r13, sign-off |
-| DRC and LVS | clean | no marker beyond a stock block's (33,456 in 17 stock rules); no short or open | run r13, sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew up to 0.43 ns against 0.32 ns on 675 data pins at SS; clock-pin slew 143 ps against 60 ps at TT on 136 pins of B's issue record clock | run r13; open |
-| Power on the workload | for information | 95.3 mW at TT, 77.7 mW of it in the SRAMs | run r13, sign-off |
+| Logic checks | structure, crossings, equivalence, RTL | pass on r14's routed netlist; gate-level simulation passes (24 of 24) | run r14, sign-off |
+| IR drop | 2% per rail at 1.5 mW per SRAM | 1.34% VDD, 0.95% VSS | run r14, sign-off |
+| DRC and LVS | clean | no marker beyond a stock block's (33,673 in the stock rules); no short or open | run r14, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew over 0.32 ns on 138 pins at SS (worst 0.69 ns behind an HB1xp67 wire buffer); clock-pin slew up to 115.2 ps against 60 ps at TT on 88 pins below leaf buffers far from their registers | run r14; open |
+| Power on the workload | for information | 95.3 mW at TT, 77.7 mW of it in the SRAMs | run r14, sign-off |
 | Line and branch coverage | 90% | 99.5% lines, 98.9% branches; revision 2: 99.5%, 99.0% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; revision 2: 28 of 30, 20 of 20 | signoff mutants |
 
@@ -77,19 +80,15 @@ patched copy (`make rev2-bench`, `make rev2-fault`), which pass, with the run `c
 database (run e1: 72 flops and 8,853 gates added, 7,628 removed, 21 existing cells moved,
 sign-off's equivalence and frozen checks pass).
 
-Open: setup, hold and slew on r13's routed wires (signoff/pending), which the routed repair
-stage (`make route-eco` with the variant closure) was repairing when this README was written.
-Its repair read the flow's own extraction of the routed wires (6_final.spef, given by
-ECO_SIGNOFF in place of sign-off's parasitics so that it could start beside the sign-off run) and
-ended at +0.04 ps setup in the flow's constraints, and its incremental detailed route was still
-running; the closure variant has no sign-off run yet. The
-clock-pin slew and port skew of B's issue record clock need its tree buffers placed near their
-registers; the clock-tree stage left them at the west edge of region B, for a reason not yet
-found (signoff/pending). The
-40 ps eligibility reserve is not met on routed wires (+22.4 and +20.0 ps), and revision 2's ECO
-has not run on a routed database, so revision 2 has no database, no views and no sign-off.
-`make signoff` from a clean checkout has not run; its route alone took 3 hours 50 minutes on 12
-threads. Release 1.0 is not done, and the design is not signed off.
+Open: setup, slew and clock-pin slew on r14's routed wires (signoff/pending). r14's repair
+stage had not applied the flow's dont-use list, so its buffers included HB1xp67, the weakest,
+and its leaf buffers of the shared registers and the ring's log clock stood far from their
+registers; run r15 repeats the stage with both fixed and was routing when this README was
+written. The 40 ps eligibility reserve is not met on B's routed wires (+17.3 ps), and revision
+2's ECO has not run on a routed database, so revision 2 has no database, no views and no
+sign-off. `make signoff` from a clean checkout has not run: the route takes about 4 hours and
+the routed repair about 2.5 hours, so the whole run does not fit in one session as it stands.
+Release 1.0 is not done, and the design is not signed off.
 
 Known weaknesses: the placed slack of the pick and bank paths moves by more than 100 ps between
 placements (r11 +88.4 ps, r12 -134.3 ps, r13 -119.9 ps on the same floorplan), and repair after
@@ -106,8 +105,9 @@ and the 12 older cap faults on `cap_hit_stream` still count a fault without effe
 (the 17 of `cap_fault_inject` list it as latent). The extracted routed wires of r13 are 30 to 70 ps slower than global routing's estimate on the
 pick, bank and eligibility paths, so global routing's slack overstates what routing keeps. The
 incremental detailed route of the routed repair starts with thousands of violations around the
-repaired nets (8,367 after its first pass on r13) and can stop with DRT-1231 on nets that repair
-did not touch; the stage then clears those cells' nets and routes again. A read can wait without limit behind a write stream that keeps the write queue above its
+repaired nets (10,237 after its first pass in r14) and takes about two hours for 801 nets, most
+of it in passes over the whole block; it can stop with DRT-1231 on nets that repair did not
+touch, and the stage then clears those cells' nets and routes again. A read can wait without limit behind a write stream that keeps the write queue above its
 low mark, in both revisions, which is left to the QoS policy. The placed cell count is 1.5 times
 the plan's estimate (doc/specification.rst, section 7.1).
 
@@ -117,10 +117,13 @@ The test command is `make ci` (what `.ci/run` calls). It runs `signoff run --onl
 lock,design,bench,coverage,mutants`, the fault-injection testbench, the four-state reset check,
 the flow through placement and scan with `scripts/check_floorplan.py`, the probes of the own
 checks (`tests/own_checks/probe_checks.py`), and `signoff run --early` on the placed database.
+The layout checks and the RTL checks run as two make runs side by side; the RTL stream's log
+(build/ci-rtl.log) is printed after the layout stream's, and the command fails if either fails.
 
-`make signoff` rebuilds everything from a clean checkout through GDS, then runs the project's
-own checks (`scripts/own_checks.py`: floorplan after placement, tree and routing, scan shift,
-four-state, fault-detection bound) and the full `signoff run`. Items that are not met stand in
+`make signoff` rebuilds everything from a clean checkout through GDS, runs the routed repair on
+sign-off's parasitics of the routed base, then the project's own checks (`scripts/own_checks.py`:
+floorplan after placement, tree and routing, scan shift, four-state, fault-detection bound) and
+the full `signoff run` on the repaired variant closure. Items that are not met stand in
 signoff/pending; own checks use keys without a colon there.
 
 | Target | Does |
@@ -129,13 +132,13 @@ signoff/pending; own checks use keys without a colon there.
 | `make synth`, `make floorplan`, `make place` | the flow stages, restartable from the stage that changed |
 | `make cts`, `make grt` | clock tree and global routing at SS and FF |
 | `make route`, `make final` | detailed routing, the final report, GDS and the routed picture; with ROUTE_LAST_PASS=N detailed routing stops after its pass N, counted from 0, violations left |
-| `make route-eco` | setup, hold and slew repair of the routed base variant on its sign-off run's parasitics, then fill, final report and GDS as the variant closure |
+| `make route-eco` | the routed repair of the base variant on sign-off's parasitics (ECO_SIGNOFF): far clock subtrees and leaves re-placed, slew, setup and hold repaired, changed nets routed again, then fill, final report and GDS as the variant closure |
 | `make views`, `make abstract` | the hand-off views of a variant (GDS, netlist, LEF, SPEF, Liberty at SS, TT and FF, SDC of each mode) and the copy of its LEF and Liberty for committing |
 | `make flow-stamps`, `make flow-adopt` | what the next flow run keeps and reruns; stamps for an older build |
 | `make rev2`, `make rev2-bench`, `make rev2-fault` | revision 2's patched copy (eco/cap.patch, eco/tests.patch, eco/fault.patch), its function sign-off with the cap runs, and its fault injection |
-| `make eco-cap`, `make eco-cap-checks`, `make eco-cap-signoff` | the revision 2 ECO on the base variant's final database (ECO_CAP_START names another stage for a trial), its own targets (new flops on existing leaves and chains, scan shift) and its sign-off from the patched copy |
+| `make eco-cap`, `make eco-cap-checks`, `make eco-cap-signoff` | the revision 2 ECO on the closure variant's final database (ECO_CAP_BASE and ECO_CAP_START name another variant and stage for a trial), its own targets (new flops on existing leaves and chains, scan shift) and its sign-off from the patched copy |
 | `make final-paths` | the endpoint groups of a routed variant on its sign-off run's SS parasitics |
-| `make signoff` | everything from a clean checkout for both revisions: `signoff-base` (flow, own checks, full sign-off), then `signoff-rev2` (ECO, its own targets, its sign-off) |
+| `make signoff` | everything from a clean checkout for both revisions: `signoff-base` (flow, sign-off's parasitics of the routed base, the routed repair, then `signoff-closure`: views, own checks and full sign-off of closure), then `signoff-rev2` (ECO, its own targets, its sign-off) |
 | `make own-checks` | the own checks on the built database |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make fault-inject` | the fault-injection testbench |
