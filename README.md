@@ -26,8 +26,8 @@ repaired slew, setup and hold, and routed the 801 changed nets again to no viola
 and gate-level simulation among them, and hold and port skew now pass; setup, slew and clock-pin
 slew stay open (runs/r14_closure.rst, signoff/pending). Run r15, the same stage with the fixes
 that r14's sign-off pointed to (commits c72ed5c and 5e59d52), was in detailed routing when these
-figures were written, so no run is signed off yet. Run p10 is the test command on a clean checkout
-of commit d9371c1 (32 minutes, pass). Every figure through the SRAMs rests on their typical-only
+figures were written, so no run is signed off yet. Run p12 is the test command on a clean
+checkout of commit 751b30e (22.5 minutes beside a route, pass; runs/p12_ci.rst). Every figure through the SRAMs rests on their typical-only
 Liberty view with a 10% derate, and is an estimate.
 
 | Target (specification) | Limit | Measured | Source |
