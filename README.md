@@ -146,6 +146,14 @@ signoff/pending; own checks use keys without a colon there.
 | `python3 scripts/four_state_sim.py` | the four-state reset check in Icarus |
 | `python3 scripts/scan_shift_sim.py --netlist N --chains C` | the shift simulation through every chain of a scan netlist and its chain list |
 
+What each stage cost in runs r13 and r14 (15-core machine, 8 threads to global routing, 12 for
+detailed routing): synthesis 4.5 minutes, floorplan 1.5, placement with scan 15.5 (7.8 of them
+in detailed placement), clock tree 15.3, global routing 23.2, detailed routing 3 hours 56 minutes
+(33 GB), fill, GDS and final report 8; sign-off's extraction 5; the routed repair 15 minutes of
+repair and 1 hour 57 minutes of incremental detailed routing (35 GB), then 6 minutes of finish;
+views 10; the full sign-off 20 to 25 minutes at -j 8. The base revision alone is therefore about
+8 hours from a clean checkout, and the two detailed routes are three quarters of it.
+
 The flow stages restart by the content of their inputs, not by file dates. When a stage ends
 well, its target writes a stamp (`build/flow/stamps/VARIANT/STAGE.json`) with a hash of each
 input: the RTL and constraints it reads, the settings of flow/config.mk and of the make command
