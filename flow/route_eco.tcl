@@ -94,9 +94,39 @@ set clock_cells [::clock_eco_subtrees]
 lappend clock_cells {*}[::clock_eco_leaves $clock_cells]
 ::eco_summary clock
 
+# The read eligibility endpoints, which revision 2's starvation cap joins,
+# keep ECO_READ_RESERVE of setup slack (specification 7.5). During repair a
+# maximum delay of the clock period less the reserve stands on them: OpenSTA
+# counts both clock latencies, the uncertainty and the reconvergence
+# pessimism into it as into the period's check, so that repair sees those
+# endpoints short by the reserve. The exception is removed before the
+# constraints are written, and sign-off reads none of it.
+source flow/path_groups.tcl
+set reserve_pins {}
+foreach {label patterns} $::endpoint_groups {
+  if {![string match "* read eligibility" $label]} {
+    continue
+  }
+  foreach cell [get_cells $patterns] {
+    if {[string match SDF* [get_property $cell ref_name]]} {
+      lappend reserve_pins [get_pins [get_full_name $cell]/D]
+    }
+  }
+}
+if {[llength $reserve_pins] == 0} {
+  utl::error FLW 986 "No read eligibility endpoint found for the setup reserve."
+}
+set period [get_property [get_clocks core_clk] period]
+set_max_delay -to $reserve_pins [expr {$period - $::env(ECO_READ_RESERVE)}]
+utl::info FLW 987 [format "%d read eligibility endpoints repaired to a reserve of %s ps" \
+  [llength $reserve_pins] $::env(ECO_READ_RESERVE)]
+::report_endpoint_groups stdout
+
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+::report_endpoint_groups stdout
+unset_path_exceptions -to $reserve_pins
 ::eco_summary repaired
 
 # A new cell outside both schedulers that repair left inside a fence goes to
