@@ -705,9 +705,19 @@ arrivals. It then:
   registers, and BUFx12 delay buffers between gate and root bring the subtree's mean register
   arrival to that of the other registers of its region. The subtree's nets are replaced by new
   ones, so that the old wires' parasitics leave with them;
+- moves every other leaf clock buffer that stands more than 20 um from the mean place of its
+  registers to that place (the macros' clock buffers excepted);
 - repairs slew and capacitance, then setup to a 10 ps margin, since the nets that repair adds or
-  changes carry no wire until they are routed, then hold to a 5 ps margin;
-- legalizes only the new, resized and re-placed cells, with every other cell locked;
+  changes carry no wire until they are routed, then hold to a 5 ps margin. Repair takes the cells
+  that every flow stage takes (the flow's dont-use list). While setup and hold are repaired, the
+  120 read eligibility endpoints that revision 2's cap joins (section 7.5) carry a maximum delay
+  of the clock period less 40 ps, which OpenSTA checks with both clock latencies, the uncertainty
+  and the reconvergence pessimism as it checks the period, so repair keeps their 40 ps reserve.
+  The exception is removed before the constraints are written;
+- legalizes only the new, resized and re-placed cells, with every other cell locked. A new cell
+  outside both schedulers that lands in a region goes to the shared area at the point nearest its
+  shared neighbours. Slew and capacitance are then repaired once more on placement estimates of
+  every net, with a 10% margin, and the cells that this adds are legalized in the same way;
 - removes the wires of every signal and clock net whose pins changed or moved, and routes them
   again by incremental global and detailed routing. A detailed route that stops with DRT-1231 (a
   pin without an access point) has the nets of that pin's cell unrouted as well and runs again;
