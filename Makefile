@@ -135,7 +135,8 @@ SIGNOFF_OUT = build/signoff/full
 # Everything from a clean checkout, for both revisions: the base flow to GDS,
 # the routed repair on it (variant closure, the base revision that is handed
 # off), its views, own checks (scripts/own_checks.py) and sign-off, then the
-# revision 2 ECO on the closure database, its own targets and its sign-off.
+# revision 2 ECO on the closure database, its views, its own targets and its
+# sign-off.
 # Every step runs; the target fails if any does.
 signoff:
 	status=0; \
@@ -161,6 +162,7 @@ signoff-closure:
 
 signoff-rev2: eco-cap
 	status=0; \
+	$(MAKE) --no-print-directory -j 4 views FLOW_VARIANT=$(ECO_CAP_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory eco-cap-checks || status=1; \
 	$(MAKE) --no-print-directory eco-cap-signoff || status=1; \
 	exit $$status

@@ -196,3 +196,19 @@ scheme = "qualified"
 from   = ["u_compare.log_cause", "u_compare.log_cycle"]
 to     = ["u_ring.log_stage"]
 reason = "error log fields, held while log_valid is 1 and captured by the ring only while its synchronized copy of log_valid is 1 (specification 5.5)"
+
+# ----------------------------------------------------------------------------
+# Hand-off abstract
+# ----------------------------------------------------------------------------
+
+# make abstract FLOW_VARIANT=rev2 VIEWS_ABSTRACT=abstract/rev2 copies the LEF
+# and the Liberty models that make views builds from revision 2's final
+# database into abstract/rev2, where they are committed. Paths count from the
+# patched copy's root, three levels below the repository.
+[[rebuilt]]
+committed = "../../../abstract/rev2/sched_pair.lef"
+built     = "../../views/$variant/sched_pair.lef"
+
+[[rebuilt]]
+committed = "../../../abstract/rev2/sched_pair_*.lib"
+built     = "../../views/$variant/sched_pair_*.lib"
