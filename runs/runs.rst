@@ -58,6 +58,9 @@ e1   f828647     20          ECO (17)   -3.3      n/a      -12.0   n/a       n/a
 r14  f828647     20          repair(18) -142.7    -10540   +1.6    n/a       0     84,572  12,514
 p11  f828647     20          CI (19)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 p12  f828647     20          CI (20)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r15  f828647     20          repair(21) n/a       n/a      n/a     n/a       n/a   n/a     n/a
+p13  f828647     20          CI (22)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r16  f828647     20          repair(23) -103.1    -11110   -13.9   n/a       0     n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -128,6 +131,17 @@ safe in parallel; commit 751b30e runs the two streams as separate serial make ru
 (20) Run p12: the test command on a clean checkout of commit 751b30e, both streams side by side,
 passed in 1,350 s; its placement equals r13's (runs/p12_ci.rst).
 
+(21) Run r15: the routed repair of commit 5e59d52 on r13's database; cut off in its tenth detailed
+routing pass when its session ended, with no result (runs/r16_closure.rst).
+
+(22) Run p13: the test command on a clean checkout of commit 8ae68ad passed in about 21.5 minutes
+beside the detailed routing of r16; its placement equals r13's (runs/p13_ci.rst).
+
+(23) Run r16: the routed repair of commit 154a25f (leaf moves, dont-use list, read eligibility
+reserve) on r13's database, routed to no violation, and the full sign-off on the variant closure
+(SIGNOFF FAIL: gatesim; open: slack, clocks, electrical, record). Figures are sign-off's
+(runs/r16_closure.rst); cells and area were not written down before the build folder was lost.
+
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
 p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
@@ -138,5 +152,6 @@ on commit 5edd130), p8_ci.rst (the same on commit 1c3105a), r7_route.rst (the th
 built from commit 5d31197, with trial t7) r12_route.rst (built from commit f828647), r13_route.rst (built
 from commits bc3a98e and cfa500f, routed to its end), p10_ci.rst (the test command on a clean
 checkout of commit d9371c1, with run p9 on 5089a68), e1_eco_trial.rst (the revision 2 ECO on a
-copy of r13's global-route database) r14_closure.rst (the first routed repair of r13) and p12_ci.rst (the test command on a clean
-checkout of commit 751b30e, with run p11 on 510ad47).
+copy of r13's global-route database) r14_closure.rst (the first routed repair of r13), p12_ci.rst (the test command on a clean
+checkout of commit 751b30e, with run p11 on 510ad47), r16_closure.rst (the second routed repair
+of r13, with run r15) and p13_ci.rst (the test command on a clean checkout of commit 8ae68ad).
