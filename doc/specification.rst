@@ -707,22 +707,36 @@ arrivals. It then:
   ones, so that the old wires' parasitics leave with them;
 - moves every other leaf clock buffer that stands more than 20 um from the mean place of its
   registers to that place (the macros' clock buffers excepted);
-- repairs slew and capacitance, then setup to a 10 ps margin, since the nets that repair adds or
-  changes carry no wire until they are routed, then hold to a 5 ps margin. Repair takes the cells
+- takes placement estimates for the nets that have no extracted wires (the renewed clock nets now,
+  and each net that repair adds or changes as it makes it) and keeps sign-off's parasitics for
+  every other net. Until run r16 those nets carried no wire at all in repair's view: the re-placed
+  record subtree's capture clock then arrived early by the wire that routing added, and hold
+  repair left five record registers 13.9 ps short at FF in sign-off;
+- repairs slew and capacitance, then setup to a 10 ps margin, since placement estimates read
+  lower than extracted routed wires, then hold to a 5 ps margin. Repair takes the cells
   that every flow stage takes (the flow's dont-use list). While setup and hold are repaired, the
   120 read eligibility endpoints that revision 2's cap joins (section 7.5) carry a maximum delay
   of the clock period less 40 ps, which OpenSTA checks with both clock latencies, the uncertainty
   and the reconvergence pessimism as it checks the period, so repair keeps their 40 ps reserve.
-  The exception is removed before the constraints are written;
+  The exception is removed before the constraints are written, after the second repair below;
 - legalizes only the new, resized and re-placed cells, with every other cell locked. A new cell
   outside both schedulers that lands in a region goes to the shared area at the point nearest its
-  shared neighbours. Slew and capacitance are then repaired once more on placement estimates of
-  every net, with a 10% margin, and the cells that this adds are legalized in the same way;
+  shared neighbours. Where a cell finds no free site, the existing cells within 5 um of the free
+  ones, and then within 20 um, are freed as well. The nets whose pins or cells' places changed are
+  then estimated again at their places, slew and capacitance are repaired once more with a 10%
+  margin and hold once more, still under the read eligibility reserve, and the cells that this
+  adds are legalized in the same way;
+- saves the repaired database (``5_eco_repaired.odb``) before routing, so that the logic checks
+  can run on its netlist while the route runs;
 - removes the wires of every signal and clock net whose pins changed or moved, and routes them
   again by incremental global and detailed routing. A detailed route that stops with DRT-1231 (a
   pin without an access point) has the nets of that pin's cell unrouted as well and runs again;
 - fills the rows and connects the supplies. The flow's finish stage then writes the final report,
   the netlist and the GDS.
+
+The stage is kept by a stamp of its scripts, its settings and the base variant's routed results
+(``scripts/eco_stamp.py``), so that ``make signoff`` resumed on a kept build folder does not
+repeat it.
 
 In run r13 the tree builder's subtree below B's issue record gate had its root buffer 77 um from
 the gate, at the west edge of region B, and leaf buffers up to 36 um from their registers: the

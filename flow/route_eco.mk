@@ -21,17 +21,39 @@ ECO_SETTINGS = ECO_VARIANT=$(ECO_VARIANT) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_READ_RESERVE=$(ECO_READ_RESERVE) ECO_ROUTE_RESTARTS=$(ECO_ROUTE_RESTARTS)
 
-.PHONY: route-eco
+.PHONY: route-eco route-eco-stamp
 
 # The variant takes the base variant's earlier results by link, since the
 # sign-off configuration and the own checks read them by variant.
 ECO_BASE_RESULTS = 1_2_yosys.v 1_synth.sdc 2_1_floorplan.odb 3_place.odb 4_cts.odb scan_chains.txt
 
+# The stage is kept when its stamp (scripts/eco_stamp.py) matches the content
+# of its scripts, settings and the base variant's routed results, and its own
+# results are the ones it wrote; the extracted parasitics follow from the
+# base's 6_final.odb, which the stamp holds.
+ECO_RESULTS_DIR = $(FLOW_WORK)/results/asap7/sched_pair/$(ECO_VARIANT)
+ECO_STAMP = $(PYTHON) scripts/eco_stamp.py --stamp $(FLOW_WORK)/stamps/route-eco-$(ECO_VARIANT).json \
+  $(foreach file,flow/route_eco.tcl flow/clock_eco.tcl flow/regions.tcl flow/geometry.tcl \
+    flow/path_groups.tcl flow/route_eco.mk flow/config.mk scripts/eco_stamp.py,--input $(file)) \
+  $(foreach file,5_route.odb 5_route.sdc 6_final.odb,--input $(FLOW_RESULTS)/$(file)) \
+  --setting "$(FLOW_ROUTE)" \
+  --setting "$(filter-out ECO_SPEF_%,$(ECO_SETTINGS))" \
+  $(foreach file,5_route.odb 5_route.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.gds,--result $(ECO_RESULTS_DIR)/$(file))
+
+# Whether the stage would be kept, and the first input that changed
+route-eco-stamp:
+	@$(ECO_STAMP) check || true
+
 route-eco:
-	$(FLOW_ROUTE) run RUN_SCRIPT=flow/route_eco.tcl RUN_LOG_NAME_STEM=5_eco $(ECO_SETTINGS)
-	cd $(FLOW_WORK)/results/asap7/sched_pair/$(ECO_VARIANT) && \
-	  for file in $(ECO_BASE_RESULTS); do ln -sfn ../$(FLOW_VARIANT)/$$file $$file; done
-	$(FLOW_CMD) NUM_CORES=12 CORNERS='slow fast' FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
+	@if $(ECO_STAMP) check; then exit 0; fi; \
+	set -e; \
+	$(ECO_STAMP) prepare; \
+	$(FLOW_ROUTE) run RUN_SCRIPT=flow/route_eco.tcl RUN_LOG_NAME_STEM=5_eco $(ECO_SETTINGS); \
+	cd $(ECO_RESULTS_DIR) && \
+	  for file in $(ECO_BASE_RESULTS); do ln -sfn ../$(FLOW_VARIANT)/$$file $$file; done; \
+	cd $(CURDIR); \
+	$(FLOW_CMD) NUM_CORES=12 CORNERS='slow fast' FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds; \
+	$(ECO_STAMP) record
 
 # Endpoint groups of the routed variant on its sign-off run's parasitics at SS
 .PHONY: final-paths

@@ -92,6 +92,20 @@ source flow/regions.tcl
 source flow/clock_eco.tcl
 set clock_cells [::clock_eco_subtrees]
 lappend clock_cells {*}[::clock_eco_leaves $clock_cells]
+
+# Nets without extracted wires get placement estimates, and every other net
+# takes sign-off's wires back: the subtree's and the moved leaves' renewed
+# nets now, and the nets that repair adds or changes as repair makes them.
+# Without this, those nets had no wire at all in repair's view; in run r16
+# the record subtree's capture clock then arrived early by the wire that
+# routing added (hold -13.9 ps at FF in sign-off against +5.0 ps here), and
+# the nets that slew repair had cut stood at up to 0.42 ns. The sign-off
+# files still name the nets that the clock step replaced, which read_spef
+# reports as not found.
+estimate_parasitics -placement
+foreach {corner spef} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
+  read_spef -corner $corner $spef
+}
 ::eco_summary clock
 
 # The read eligibility endpoints, which revision 2's starvation cap joins,
@@ -126,7 +140,6 @@ repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 ::report_endpoint_groups stdout
-unset_path_exceptions -to $reserve_pins
 ::eco_summary repaired
 
 # A new cell outside both schedulers that repair left inside a fence goes to
@@ -213,24 +226,133 @@ proc ::legalize_changed {clock_cells} {
   }
   utl::info FLW 986 "$resized resized or re-placed cells are legalized with the new ones."
   ::place_shared_cells
-  detailed_placement
+  # With every other cell locked, a new cell can find no free site within
+  # the legalizer's reach (a trial on the clock tree's database left one hold
+  # buffer of u_skew unplaced, DPL-0036). The legalizer names such cells
+  # (DPL-0035) only in the log, which is read as for DRT-1231 below. The
+  # existing cells within 5 um of them are then freed, then within 20 um,
+  # and their nets are routed again with the rest.
+  foreach reach_um {5 20 {}} {
+    set log_start [::log_size]
+    if {![catch {detailed_placement} message]} {
+      break
+    }
+    if {$reach_um eq ""} {
+      utl::error FLW 979 "Legalization failed with the cells within 20 um freed: $message"
+    }
+    set failed [::log_names $log_start {DPL-0035\]\s+(\S+)}]
+    utl::warn FLW 989 "Legalization failed ($message) on [llength $failed] cells; existing cells within $reach_um um of them are freed."
+    set locked [::unlock_near $locked $failed $reach_um]
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement
 }
+
+# This run's log, which the flow's run target writes as the session runs
+proc ::log_size {} {
+  set file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  return [expr {[file exists $file] ? [file size $file] : 0}]
+}
+
+# The first group of every match of a pattern in the log after an offset
+proc ::log_names {offset pattern} {
+  after 2000
+  set channel [open [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log] r]
+  seek $channel $offset
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {- name} [regexp -all -inline $pattern $text] {
+    lappend names $name
+  }
+  return [lsort -unique $names]
+}
+
+# Frees the locked cells that stand within reach_um of one of the named
+# cells, and returns the cells that stay locked
+proc ::unlock_near {locked names reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set centers {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend centers [$inst getLocation]
+    }
+  }
+  if {[llength $centers] == 0} {
+    utl::error FLW 978 "Legalization failed, and the log names no cell that it could not place."
+  }
+  set kept {}
+  set freed 0
+  foreach inst $locked {
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach center $centers {
+      lassign $center cx cy
+      if {abs($x - $cx) <= $reach && abs($y - $cy) <= $reach} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    } else {
+      lappend kept $inst
+    }
+  }
+  utl::info FLW 989 "$freed existing cells freed for legalization."
+  return $kept
+}
 ::legalize_changed $clock_cells
 
-# Repair saw the nets that it added or changed without wires. Once they have
-# their places, slew and capacitance are repaired again on placement
-# estimates of every net, with a 10% margin, since estimates read lower
-# than extracted routed wires: in run r14 two hold buffers (HB1xp67) that
-# repair had given long nets reached 0.46 and 0.69 ns of slew. The new cells
-# are legalized in the same way.
-estimate_parasitics -placement
+# Repair estimated the nets that it added or changed where it put their
+# cells, before legalization moved them. Once they have their places, those
+# nets (every net whose pins or cells' places differ from the routed
+# database's) are estimated again, and slew and capacitance are repaired
+# again with a 10% margin, since estimates read lower than extracted routed
+# wires: in run r14 two hold buffers (HB1xp67) that repair had given long
+# nets reached 0.46 and 0.69 ns of slew. Every other net keeps sign-off's
+# wires; until run r16 this step estimated every net, and the hold that it
+# left (-11.6 ps on those estimates) was not repaired. Hold is repaired once
+# more on the same parasitics, and the new cells are legalized in the same
+# way.
+proc ::estimate_changed_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {[info exists ::pins_before($name)] && $::pins_before($name) eq [::net_pins $net]} {
+      continue
+    }
+    set sta_net [get_nets -quiet $name]
+    if {$sta_net ne ""} {
+      est::estimate_parasitic_net $sta_net
+      incr count
+    }
+  }
+  sta::delays_invalid
+  utl::info FLW 988 "$count nets changed by repair estimated at their cells' places."
+}
+::estimate_changed_nets
+::eco_summary "placed (changed nets estimated)"
 repair_design -slew_margin 10 -cap_margin 10
-::eco_summary "placed (estimated wires)"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+::eco_summary "placed (repaired again)"
 ::legalize_changed $clock_cells
+::estimate_changed_nets
+::eco_summary "placed (legalized again)"
+::report_endpoint_groups stdout
+unset_path_exceptions -to $reserve_pins
+
+# The repaired netlist is saved before routing, so that the logic checks
+# (gate-level simulation among them) can run on it while the route runs.
+write_db $out_dir/5_eco_repaired.odb
 
 # ----------------------------------------------------------------------------
 # Incremental routing
