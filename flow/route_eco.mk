@@ -44,14 +44,23 @@ ECO_STAMP = $(PYTHON) scripts/eco_stamp.py --stamp $(FLOW_WORK)/stamps/route-eco
 route-eco-stamp:
 	@$(ECO_STAMP) check || true
 
+# The logic checks on the repaired netlist (5_eco_repaired.odb), which
+# route_eco.tcl saves before its incremental route, while that route runs
+.PHONY: route-eco-logic
+
+route-eco-logic:
+	signoff run signoff/sched_pair.toml --only gatesim,equiv -D variant=$(ECO_VARIANT) \
+	  -D stage=5_eco_repaired -j 4 --out build/signoff/eco-repaired
+
 route-eco:
 	@if $(ECO_STAMP) check; then exit 0; fi; \
 	set -e; \
 	$(ECO_STAMP) prepare; \
-	$(FLOW_ROUTE) run RUN_SCRIPT=flow/route_eco.tcl RUN_LOG_NAME_STEM=5_eco $(ECO_SETTINGS); \
+	mkdir -p $(ECO_RESULTS_DIR); \
 	cd $(ECO_RESULTS_DIR) && \
 	  for file in $(ECO_BASE_RESULTS); do ln -sfn ../$(FLOW_VARIANT)/$$file $$file; done; \
 	cd $(CURDIR); \
+	$(FLOW_ROUTE) run RUN_SCRIPT=flow/route_eco.tcl RUN_LOG_NAME_STEM=5_eco $(ECO_SETTINGS); \
 	$(FLOW_CMD) NUM_CORES=12 CORNERS='slow fast' FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds; \
 	$(ECO_STAMP) record
 

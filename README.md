@@ -23,12 +23,17 @@ in 3 hours 50 minutes). Run r14 is the routed repair stage (`make route-eco`, co
 r13's database with sign-off's parasitics of r13: it re-placed B's issue record clock subtree,
 repaired slew, setup and hold, and routed the 801 changed nets again to no violation. Its full
 `signoff run` (working tree of commit 510ad47) is SIGNOFF OPEN: 26 checks pass, DRC, LVS, routing
-and gate-level simulation among them, and hold and port skew now pass; setup, slew and clock-pin
-slew stay open (runs/r14_closure.rst, signoff/pending). Run r15, the same stage with the fixes
-that r14's sign-off pointed to (commits c72ed5c and 5e59d52), was in detailed routing when these
-figures were written, so no run is signed off yet. Run p12 is the test command on a clean
-checkout of commit 751b30e (22.5 minutes beside a route, pass; runs/p12_ci.rst). Every figure through the SRAMs rests on their typical-only
-Liberty view with a 10% derate, and is an estimate.
+and gate-level simulation among them, and hold and port skew pass; setup, slew and clock-pin slew
+stay open (runs/r14_closure.rst, signoff/pending). Run r16, the same stage with the flow's
+dont-use list, the leaf moves and the read eligibility reserve (commit 154a25f), routed clean but
+is SIGNOFF FAIL: the gate-level simulation of its final netlist stops at the SRAM model's
+same-row assertion, hold misses by 13.9 ps at FF and clock-pin slew got worse, while setup
+(-103.1 ps) and slew (105 pins) improved (runs/r16_closure.rst). r14 therefore stays the
+reference, and no run is signed off. The build folder with r13, r14 and r16 was lost with its
+machine; the table's figures are those of the run records. Run p13 is the test command on a
+clean checkout of commit 8ae68ad (about 21.5 minutes beside a route, pass; runs/p13_ci.rst).
+Every figure through the SRAMs rests on their typical-only Liberty view with a 10% derate, and
+is an estimate.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,14 +85,23 @@ patched copy (`make rev2-bench`, `make rev2-fault`), which pass, with the run `c
 database (run e1: 72 flops and 8,853 gates added, 7,628 removed, 21 existing cells moved,
 sign-off's equivalence and frozen checks pass).
 
-Open: setup, slew and clock-pin slew on r14's routed wires (signoff/pending). r14's repair
-stage had not applied the flow's dont-use list, so its buffers included HB1xp67, the weakest,
-and its leaf buffers of the shared registers and the ring's log clock stood far from their
-registers; run r15 repeats the stage with both fixed and was routing when this README was
-written. The 40 ps eligibility reserve is not met on B's routed wires (+17.3 ps), and revision
-2's ECO has not run on a routed database, so revision 2 has no database, no views and no
-sign-off. `make signoff` from a clean checkout has not run: the route takes about 4 hours and
-the routed repair about 2.5 hours, so the whole run does not fit in one session as it stands.
+Open: setup, slew and clock-pin slew on r14's routed wires (signoff/pending), and the
+gate-level simulation of r16's final netlist. The repair stage, run on the clock tree's database
+with every step saved, gives netlists that pass the gate-level simulation (24 of 24) after each
+step, so the failure comes with the routed database or its routing, and is not yet explained.
+Until r16 the repair stage gave the nets that it added or changed no wire at all; commit 20ebe53
+gives them placement estimates, keeps sign-off's parasitics for every other net, estimates the
+changed nets again after legalization and repairs hold once more there, and saves the repaired
+database before routing so that the gate-level simulation can run on it while the route runs.
+That stage has not yet run on a routed database. The 40 ps eligibility reserve is not met on
+B's routed wires in r14 (+17.3 ps), and revision 2's ECO has not run on a routed database, so
+revision 2 has no database, no views and no sign-off. `make signoff` from a clean checkout
+(commit 6410b65, with the repair stage of 20ebe53 once it reaches it) was started at 13:41 UTC on
+a new machine: synthesis, floorplan, placement (the placed database equals r13's byte for byte),
+clock tree and global routing took 48 minutes together, and detailed routing was in its second
+pass when this README was written. The whole run, about 8 hours for the base revision and 2.5 for
+revision 2, does not fit in one session; with `build/` kept, a later `make signoff` resumes from
+the first stage whose inputs changed, the repair stage included (`make route-eco-stamp`).
 Release 1.0 is not done, and the design is not signed off.
 
 Known weaknesses: the placed slack of the pick and bank paths moves by more than 100 ps between
@@ -132,7 +146,7 @@ signoff/pending; own checks use keys without a colon there.
 | `make synth`, `make floorplan`, `make place` | the flow stages, restartable from the stage that changed |
 | `make cts`, `make grt` | clock tree and global routing at SS and FF |
 | `make route`, `make final` | detailed routing, the final report, GDS and the routed picture; with ROUTE_LAST_PASS=N detailed routing stops after its pass N, counted from 0, violations left |
-| `make route-eco` | the routed repair of the base variant on sign-off's parasitics (ECO_SIGNOFF): far clock subtrees and leaves re-placed, slew, setup and hold repaired, changed nets routed again, then fill, final report and GDS as the variant closure |
+| `make route-eco` | the routed repair of the base variant on sign-off's parasitics (ECO_SIGNOFF): far clock subtrees and leaves re-placed, slew, setup and hold repaired, changed nets routed again, then fill, final report and GDS as the variant closure; kept by its content stamp (`make route-eco-stamp`) |
 | `make views`, `make abstract` | the hand-off views of a variant (GDS, netlist, LEF, SPEF, Liberty at SS, TT and FF, SDC of each mode) and the copy of its LEF and Liberty for committing |
 | `make flow-stamps`, `make flow-adopt` | what the next flow run keeps and reruns; stamps for an older build |
 | `make rev2`, `make rev2-bench`, `make rev2-fault` | revision 2's patched copy (eco/cap.patch, eco/tests.patch, eco/fault.patch), its function sign-off with the cap runs, and its fault injection |
@@ -152,7 +166,10 @@ in detailed placement), clock tree 15.3, global routing 23.2, detailed routing 3
 (33 GB), fill, GDS and final report 8; sign-off's extraction 5; the routed repair 15 minutes of
 repair and 1 hour 57 minutes of incremental detailed routing (35 GB), then 6 minutes of finish;
 views 10; the full sign-off 20 to 25 minutes at -j 8. The base revision alone is therefore about
-8 hours from a clean checkout, and the two detailed routes are three quarters of it.
+8 hours from a clean checkout, and the two detailed routes are three quarters of it. The clean
+checkout of commit 6410b65 on a new machine took 3.5 minutes for synthesis, 1.6 for the
+floorplan, 12.4 for placement with its reports, 11.4 for the clock tree and 18.9 for global
+routing.
 
 The flow stages restart by the content of their inputs, not by file dates. When a stage ends
 well, its target writes a stamp (`build/flow/stamps/VARIANT/STAGE.json`) with a hash of each
@@ -164,7 +181,9 @@ kept are dated after their inputs so that make agrees. A new checkout with `buil
 therefore resumes at the first stage whose inputs changed, and a setting change reruns from the
 stage that reads it. `make flow-stamps` shows what the next run keeps and the first input that
 changed. `make flow-adopt` stamps results built before stamps existed, on the caller's word that
-the present inputs built them.
+the present inputs built them. The routed repair (`make route-eco`) is kept in the same way by
+`scripts/eco_stamp.py`, whose stamp holds its scripts, its settings and the base variant's
+routed results; `make route-eco-stamp` shows whether it would run.
 
 Tools: the installed `signoff` command, which is the project's sign-off, OpenROAD-flow-scripts
 with the ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog 13, Python 3.11 with
