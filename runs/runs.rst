@@ -62,6 +62,7 @@ r15  f828647     20          repair(21) n/a       n/a      n/a     n/a       n/a
 p13  f828647     20          CI (22)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 r16  f828647     20          repair(23) -103.1    -11110   -13.9   n/a       0     n/a     n/a
 p14  f828647     20          CI (24)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+p15  f828647     20          CI (25)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -146,6 +147,9 @@ reserve) on r13's database, routed to no violation, and the full sign-off on the
 (24) Run p14: the test command on a clean checkout of commit 20ebe53 passed in 2,017 s beside the
 detailed routing of r17; its placement equals r13's (runs/p14_ci.rst).
 
+(25) Run p15: the test command on a clean checkout of commit 8807c38 passed in 1,881 s beside the
+detailed routing of r17; its placement equals r13's (runs/p15_ci.rst).
+
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
 p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
@@ -158,5 +162,5 @@ from commits bc3a98e and cfa500f, routed to its end), p10_ci.rst (the test comma
 checkout of commit d9371c1, with run p9 on 5089a68), e1_eco_trial.rst (the revision 2 ECO on a
 copy of r13's global-route database) r14_closure.rst (the first routed repair of r13), p12_ci.rst (the test command on a clean
 checkout of commit 751b30e, with run p11 on 510ad47), r16_closure.rst (the second routed repair
-of r13, with run r15) p13_ci.rst (the test command on a clean checkout of commit 8ae68ad), p14_ci.rst (the same on
-commit 20ebe53) and r17_signoff.rst (``make signoff`` from a clean checkout on a new machine).
+of r13, with run r15) p13_ci.rst (the test command on a clean checkout of commit 8ae68ad), p14_ci.rst and p15_ci.rst (the same on
+commits 20ebe53 and 8807c38) and r17_signoff.rst (``make signoff`` from a clean checkout on a new machine).
