@@ -723,9 +723,10 @@ arrivals. It then:
   outside both schedulers that lands in a region goes to the shared area at the point nearest its
   shared neighbours. Where a cell finds no free site, the existing cells within 5 um of the free
   ones, and then within 20 um, are freed as well. The nets whose pins or cells' places changed are
-  then estimated again at their places, slew and capacitance are repaired once more with a 10%
-  margin and hold once more, still under the read eligibility reserve, and the cells that this
-  adds are legalized in the same way;
+  then estimated again at their places. Since legalization moves the changed cells, slew and
+  capacitance (10% margin), setup and hold are then repaired again and the cells legalized again,
+  still under the read eligibility reserve, until setup holds half its margin, hold and slew hold,
+  or three such rounds have run;
 - saves the repaired database (``5_eco_repaired.odb``) before routing, so that the logic checks
   can run on its netlist while the route runs;
 - removes the wires of every signal and clock net whose pins changed or moved, and routes them

@@ -339,14 +339,30 @@ proc ::estimate_changed_nets {} {
   sta::delays_invalid
   utl::info FLW 988 "$count nets changed by repair estimated at their cells' places."
 }
+#
+# Legalization itself moves the changed cells, and in run r17 the second
+# round's legalization (which freed 478 existing cells around four buffers
+# it could not place) took setup from -10.2 ps to -26.9 ps on the changed
+# nets' estimates, with no setup repair after it. The round therefore
+# repeats, with setup repaired as well, until setup holds half its margin,
+# hold and slew hold, or three rounds have run.
 ::estimate_changed_nets
 ::eco_summary "placed (changed nets estimated)"
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
-::eco_summary "placed (repaired again)"
-::legalize_changed $clock_cells
-::estimate_changed_nets
-::eco_summary "placed (legalized again)"
+for {set round 1} {$round <= 3} {incr round} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$setup >= $::env(ECO_SETUP_MARGIN) / 2.0 && $hold >= 0
+      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+  ::eco_summary "placed (round $round repaired)"
+  ::legalize_changed $clock_cells
+  ::estimate_changed_nets
+  ::eco_summary "placed (round $round legalized)"
+}
 ::report_endpoint_groups stdout
 unset_path_exceptions -to $reserve_pins
 
