@@ -63,6 +63,7 @@ p13  f828647     20          CI (22)    n/a       n/a      n/a     n/a       n/a
 r16  f828647     20          repair(23) -103.1    -11110   -13.9   n/a       0     n/a     n/a
 p14  f828647     20          CI (24)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 p15  f828647     20          CI (25)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r17  f828647     20          final (26) -85.9     -20986   n/a     n/a       0     n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -149,6 +150,11 @@ detailed routing of r17; its placement equals r13's (runs/p14_ci.rst).
 
 (25) Run p15: the test command on a clean checkout of commit 8807c38 passed in 1,881 s beside the
 detailed routing of r17; its placement equals r13's (runs/p15_ci.rst).
+
+(26) Run r17: ``make signoff`` from a clean checkout of commit 6410b65 on a new machine. Placement,
+clock tree, global and detailed routing repeated r13 exactly (detailed routing 3 hours 1 minute,
+0 violations after pass 11); WNS and TNS are the flow's final report. Its routed repair (commit
+8807c38) was stopped in its incremental route (runs/r17_signoff.rst).
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
