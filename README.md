@@ -30,8 +30,11 @@ is SIGNOFF FAIL: the gate-level simulation of its final netlist stops at the SRA
 same-row assertion, hold misses by 13.9 ps at FF and clock-pin slew got worse, while setup
 (-103.1 ps) and slew (105 pins) improved (runs/r16_closure.rst). r14 therefore stays the
 reference, and no run is signed off. The build folder with r13, r14 and r16 was lost with its
-machine; the table's figures are those of the run records. Run p13 is the test command on a
-clean checkout of commit 8ae68ad (about 21.5 minutes beside a route, pass; runs/p13_ci.rst).
+machine; the table's figures are those of the run records. Run r17 (`make signoff` from a clean
+checkout of 6410b65) repeated r13 on the new machine: the same placed database byte for byte, the
+same violations after each detailed-routing pass and the same final setup figures. Run p15 is the test command on a
+clean checkout of commit 8807c38 (31.4 minutes beside a detailed route, pass; runs/p15_ci.rst);
+later commits change only route_eco.tcl, which the test command does not run, and documents.
 Every figure through the SRAMs rests on their typical-only Liberty view with a 10% derate, and
 is an estimate.
 
@@ -86,22 +89,22 @@ database (run e1: 72 flops and 8,853 gates added, 7,628 removed, 21 existing cel
 sign-off's equivalence and frozen checks pass).
 
 Open: setup, slew and clock-pin slew on r14's routed wires (signoff/pending), and the
-gate-level simulation of r16's final netlist. The repair stage, run on the clock tree's database
-with every step saved, gives netlists that pass the gate-level simulation (24 of 24) after each
-step, so the failure comes with the routed database or its routing, and is not yet explained.
-Until r16 the repair stage gave the nets that it added or changed no wire at all; commit 20ebe53
-gives them placement estimates, keeps sign-off's parasitics for every other net, estimates the
-changed nets again after legalization and repairs hold once more there, and saves the repaired
-database before routing so that the gate-level simulation can run on it while the route runs.
-That stage has not yet run on a routed database. The 40 ps eligibility reserve is not met on
-B's routed wires in r14 (+17.3 ps), and revision 2's ECO has not run on a routed database, so
-revision 2 has no database, no views and no sign-off. `make signoff` from a clean checkout
-(commit 6410b65, with the repair stage of 20ebe53 once it reaches it) was started at 13:41 UTC on
-a new machine: synthesis, floorplan, placement (the placed database equals r13's byte for byte),
-clock tree and global routing took 48 minutes together, and detailed routing was in its second
-pass when this README was written. The whole run, about 8 hours for the base revision and 2.5 for
-revision 2, does not fit in one session; with `build/` kept, a later `make signoff` resumes from
-the first stage whose inputs changed, the repair stage included (`make route-eco-stamp`).
+gate-level simulation of r16's final netlist. Until r16 the repair stage gave the nets that it
+added or changed no wire at all; commit 20ebe53 gives them placement estimates, keeps sign-off's
+parasitics for every other net, estimates the changed nets again after legalization, and saves
+the repaired database before routing, and commit 778e6c8 repeats the repair after legalization,
+setup included, until it holds. The repaired netlists, those of r16's steps on the clock tree's
+database and r17's on its routed base, pass the gate-level simulation and equivalence, so r16's
+failure lies between the repaired and the final netlist and is not yet explained. `make signoff`
+from a clean checkout of commit 6410b65 on a new machine (run r17, runs/r17_signoff.rst)
+repeated r13 through detailed routing and reached the routed repair in 4 hours; the
+repair's incremental route was stopped in its first pass, so the stage has no routed result yet
+and nothing after it ran. The 40 ps eligibility reserve is not met on B's routed wires in r14
+(+17.3 ps; r17's repair reached about +56 ps against the period on estimates), and revision 2's
+ECO has not run on a routed database, so revision 2 has no database, no views and no sign-off.
+The whole `make signoff`, about 7 hours for the base revision on this machine and 2.5 for revision
+2, does not fit in one session; with `build/` kept, a later `make signoff` resumes from the first
+stage whose inputs changed, the routed repair included once it has ended (`make route-eco-stamp`).
 Release 1.0 is not done, and the design is not signed off.
 
 Known weaknesses: the placed slack of the pick and bank paths moves by more than 100 ps between
@@ -167,9 +170,10 @@ in detailed placement), clock tree 15.3, global routing 23.2, detailed routing 3
 repair and 1 hour 57 minutes of incremental detailed routing (35 GB), then 6 minutes of finish;
 views 10; the full sign-off 20 to 25 minutes at -j 8. The base revision alone is therefore about
 8 hours from a clean checkout, and the two detailed routes are three quarters of it. The clean
-checkout of commit 6410b65 on a new machine took 3.5 minutes for synthesis, 1.6 for the
-floorplan, 12.4 for placement with its reports, 11.4 for the clock tree and 18.9 for global
-routing.
+checkout of commit 6410b65 on a new machine (run r17) took 3.5 minutes for synthesis, 1.6 for
+the floorplan, 12.4 for placement with its reports, 11.4 for the clock tree, 18.9 for global
+routing, 3 hours 1 minute for detailed routing (peak 32.1 GB), 8 minutes for fill, report and
+GDS, 2.7 for sign-off's extraction and 12 for the routed repair up to its incremental route.
 
 The flow stages restart by the content of their inputs, not by file dates. When a stage ends
 well, its target writes a stamp (`build/flow/stamps/VARIANT/STAGE.json`) with a hash of each
