@@ -84,3 +84,21 @@ have ended inside this session in any case (about two to three hours of incremen
 then finish, views and the full sign-off), and the session ends all runs when it stops. The next
 session resumes ``make signoff`` on the kept build folder: every flow stage of the base variant
 is kept by its stamp, and the routed repair runs again from its start, with commit 778e6c8.
+
+Clock-pin slew of the routed base
+=================================
+
+``signoff run --only clocks -D variant=base`` on r17's routed base (r13's database) is OPEN: 136 of
+9,645 flop clock pins over 60 ps at TT, worst 143.45 ps at
+``u_sched_b/u_issue/issue_tid[34]/CLK`` below B's issue record gate, and port skew 61.7 ps against
+55.6 ps, both as r13. ``flow/clock_slew_report.tcl`` on that run's folder groups the pins over the
+limit by their driver (it counts 108 flop pins, not 136: it does not see the pins under B's issue
+record gate that sign-off names worst, which the repair stage re-places, and that difference is
+not explained). All 108 hang below ten leaf buffers of the shared registers (``clkbuf_leaf_63`` to
+``_78``), up to 79.2 ps, whose inputs stand at 21 to 25 ps: each drives 11 to 14 registers spread
+over a column of the west strip 4 to 12 um wide and 40 to 80 um tall, from a place at the
+column's south end. The slew comes from the length of the leaf nets, not from the leaves' inputs.
+Moving a leaf to its registers' mean place (commit 5e59d52) halves the longest branch but
+stretches the net above, which feeds all of these leaves from the strip's south part; in run r16
+the count rose from r14's 88 to 135. Splitting each such leaf into copies that each drive the
+registers within about 20 um is the fix that the data point to; it is not written yet.
