@@ -99,7 +99,10 @@ failure lies between the repaired and the final netlist and is not yet explained
 from a clean checkout of commit 6410b65 on a new machine (run r17, runs/r17_signoff.rst)
 repeated r13 through detailed routing and reached the routed repair in 4 hours; the
 repair's incremental route was stopped in its first pass, so the stage has no routed result yet
-and nothing after it ran. The 40 ps eligibility reserve is not met on B's routed wires in r14
+and nothing after it ran. The clock pins over the slew limit on the routed base hang below ten leaf buffers of the
+shared registers, each driving 11 to 14 registers spread over 40 to 80 um of the west strip
+(runs/r17_signoff.rst); r16's leaf moves did not cure them (135 pins against r14's 88), and
+splitting those leaves is not written yet. The 40 ps eligibility reserve is not met on B's routed wires in r14
 (+17.3 ps; r17's repair reached about +56 ps against the period on estimates), and revision 2's
 ECO has not run on a routed database, so revision 2 has no database, no views and no sign-off.
 The whole `make signoff`, about 7 hours for the base revision on this machine and 2.5 for revision
@@ -162,6 +165,8 @@ signoff/pending; own checks use keys without a colon there.
 | `make cases` | regenerates the bench cases from the reference model |
 | `python3 scripts/four_state_sim.py` | the four-state reset check in Icarus |
 | `python3 scripts/scan_shift_sim.py --netlist N --chains C` | the shift simulation through every chain of a scan netlist and its chain list |
+| `CLOCK_SLEW_SIGNOFF=build/signoff/NAME openroad -no_splash -exit flow/clock_slew_report.tcl` | the register clock pins over 60 ps at TT in a sign-off run's folder, grouped by driver (counts fewer pins than sign-off: it misses those under B's issue record gate) |
+| `make route-eco-logic` | gate-level simulation and equivalence on the repaired netlist that `make route-eco` saves before its incremental route |
 
 What each stage cost in runs r13 and r14 (15-core machine, 8 threads to global routing, 12 for
 detailed routing): synthesis 4.5 minutes, floorplan 1.5, placement with scan 15.5 (7.8 of them
