@@ -228,7 +228,7 @@ proc ::clock_eco_subtrees {} {
 }
 
 # ----------------------------------------------------------------------------
-# Leaf buffers far from their registers
+# Leaf buffers far from their registers, and leaves that span too far
 # ----------------------------------------------------------------------------
 
 # A leaf buffer (one that drives only registers, gates and dummy loads) that
@@ -239,12 +239,131 @@ proc ::clock_eco_subtrees {} {
 # had more than sign-off's 60 ps of slew at TT. The macros' own clock buffers
 # are left alone, since flow/clock_repair.tcl places them by arrival. The
 # moved leaves' nets, and the nets that feed them, are renewed as above.
+#
+# Moving alone does not shorten a leaf net whose registers lie along a
+# column: in run r17's routed base the 108 flop clock pins over 60 ps at TT
+# that flow/clock_slew_report.tcl found all hung below ten leaves of the
+# shared registers whose 11 to 14 registers span 40 to 80 um of the narrow
+# west strip (leaf inputs at 21 to 25 ps, so the slew is the leaf net's own
+# resistance and capacitance). A leaf whose registers' bounding box has a
+# half perimeter over CLOCK_ECO_SPLIT_UM, and whose registers' clock pins
+# see more than CLOCK_ECO_SPLIT_SLEW_PS on sign-off's parasitics at the slow
+# corner (a quarter below sign-off's 60 ps at TT, which a wire-bound slew
+# nearly equals at SS), is therefore split: its registers
+# are sorted along the box's longer side and cut into as many runs of equal
+# count as the half perimeter holds CLOCK_ECO_SPLIT_UM (at least two
+# registers a run); the leaf keeps the first run and moves to its mean place,
+# and a copy of the leaf (same cell, same input net, same non-default rule,
+# same placement group) stands at the mean place of each other run. Dummy
+# loads stay on the leaf. The copies' delay equals the leaf's less the wire
+# that the split removes, so those registers' clock arrives earlier; repair
+# that follows sees it on the copies' estimated nets.
 set ::clock_eco_leaf_reach_um 20.0
+set ::clock_eco_split_um      30.0
+set ::clock_eco_split_slew_ps 45.0
+
+# The largest slew (ps) at a clock pin of the given loads, on the parasitics
+# read so far
+proc ::clock_eco_load_slew {loads} {
+  set worst 0.0
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Registers, gates and other non-dummy sinks of a leaf net, each as
+# {iterm x y} with the cell's center in database units
+proc ::clock_eco_leaf_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match clkload* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $loads
+}
+
+proc ::clock_eco_mean_place {loads} {
+  set sx 0.0
+  set sy 0.0
+  foreach load $loads {
+    set sx [expr {$sx + [lindex $load 1]}]
+    set sy [expr {$sy + [lindex $load 2]}]
+  }
+  set n [llength $loads]
+  return [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]]
+}
+
+# Splits one leaf as described above; returns the names of the copies
+proc ::clock_eco_split {inst loads runs} {
+  set block  [ord::get_db_block]
+  set output [[$inst findITerm Y] getNet]
+  set input  [[$inst findITerm A] getNet]
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$dy >= $dx ? 2 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  set count [llength $sorted]
+  set rule [$output getNonDefaultRule]
+  set group [$inst getGroup]
+  set base [string map {/ _} [$inst getName]]
+  set copies {}
+  for {set run 0} {$run < $runs} {incr run} {
+    set first [expr {($run * $count) / $runs}]
+    set last  [expr {(($run + 1) * $count) / $runs - 1}]
+    set part  [lrange $sorted $first $last]
+    set place [::clock_eco_mean_place $part]
+    if {$run == 0} {
+      $inst setLocation {*}$place
+      $inst setPlacementStatus PLACED
+      continue
+    }
+    set name "clkbuf_split_${run}_$base"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set net  [odb::dbNet_create $block "clknet_split_${run}_$base"]
+    $net setSigType CLOCK
+    if {$rule ne "NULL"} {
+      $net setNonDefaultRule $rule
+    }
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    foreach load $part {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}$place
+    $copy setPlacementStatus PLACED
+    if {$group ne "NULL"} {
+      $group addInst $copy
+    }
+    lappend copies $name
+  }
+  return $copies
+}
 
 proc ::clock_eco_leaves {skip} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set moved {}
+  set added {}
+  set split 0
   set nets {}
+  set leaves {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match clkbuf* $name] || [string match clkbuf_macro* $name] || $name in $skip} {
@@ -262,15 +381,43 @@ proc ::clock_eco_leaves {skip} {
         break
       }
     }
-    if {!$leaf} {
+    if {$leaf} {
+      lappend leaves $inst
+    }
+  }
+  # Slews are read before any leaf changes.
+  set slews {}
+  foreach inst $leaves {
+    dict set slews [$inst getName] [::clock_eco_load_slew [::clock_eco_leaf_loads [[$inst findITerm Y] getNet]]]
+  }
+  foreach inst $leaves {
+    set name [$inst getName]
+    set output [$inst findITerm Y]
+    set loads [::clock_eco_leaf_loads [$output getNet]]
+    if {[llength $loads] == 0} {
       continue
     }
-    set center [::clock_eco_center [$output getNet]]
-    if {$center eq ""} {
+    set slew [dict get $slews $name]
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set runs [expr {min(int(ceil($span / $::clock_eco_split_um)), [llength $loads] / 2)}]
+    if {$runs >= 2 && $slew > $::clock_eco_split_slew_ps} {
+      set out_net [$output getNet]
+      set in_net  [[$inst findITerm A] getNet]
+      set copies [::clock_eco_split $inst $loads $runs]
+      lappend added {*}$copies
+      lappend moved $name
+      incr split
+      dict set nets $in_net 1
+      dict set nets $out_net 1
+      utl::info FLW 993 [format "%s: %d registers over a half perimeter of %.1f um, clock pins up to %.1f ps, split into %d leaves." \
+        $name [llength $loads] $span $slew $runs]
       continue
     }
+    set center [::clock_eco_mean_place $loads]
     lassign [$inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
     set reach [expr {(abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])) / double($dbu)}]
     if {$reach <= $::clock_eco_leaf_reach_um} {
       continue
@@ -280,12 +427,13 @@ proc ::clock_eco_leaves {skip} {
     lappend moved $name
     dict set nets [[$inst findITerm A] getNet] 1
     dict set nets [$output getNet] 1
-    utl::info FLW 991 [format "%s: leaf buffer %.1f um from its registers' mean place, moved there." $name $reach]
+    utl::info FLW 991 [format "%s: leaf buffer %.1f um from its registers' mean place (clock pins up to %.1f ps), moved there." \
+      $name $reach $slew]
   }
   foreach net [dict keys $nets] {
     ::clock_eco_renew $net
   }
   sta::delays_invalid
-  utl::info FLW 992 "[llength $moved] leaf buffers moved to their registers."
-  return $moved
+  utl::info FLW 992 "[expr {[llength $moved] - $split}] leaf buffers moved to their registers, $split leaves split with [llength $added] copies."
+  return [concat $moved $added]
 }
