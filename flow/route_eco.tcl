@@ -309,6 +309,23 @@ proc ::unlock_near {locked names reach_um} {
 }
 ::legalize_changed $clock_cells
 
+# The global router follows every change since global_route
+# -start_incremental, and legalization moves cells that repair has already
+# handed to it. In run r18 the next setup repair after a legalization stopped
+# at its first move with GRT-0703 (no routing segment reaches a pin's
+# position), while repair before legalization ran through. The global routes
+# are therefore brought up to date after each legalization: the incremental
+# session ends, which routes the changed nets globally again and keeps their
+# guides, and a new one starts. The changed nets' detailed wires are still
+# destroyed before the last one ends, since the pin record below compares
+# against the routed database as read.
+proc ::refresh_global_routes {} {
+  global_route -end_incremental
+  global_route -start_incremental
+  utl::info FLW 977 "Global routes brought up to date after legalization."
+}
+::refresh_global_routes
+
 # Repair estimated the nets that it added or changed where it put their
 # cells, before legalization moved them. Once they have their places, those
 # nets (every net whose pins or cells' places differ from the routed
@@ -360,6 +377,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
   ::eco_summary "placed (round $round repaired)"
   ::legalize_changed $clock_cells
+  ::refresh_global_routes
   ::estimate_changed_nets
   ::eco_summary "placed (round $round legalized)"
 }
