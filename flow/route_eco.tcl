@@ -229,18 +229,22 @@ proc ::legalize_changed {clock_cells} {
   # With every other cell locked, a new cell can find no free site within
   # the legalizer's reach (a trial on the clock tree's database left one hold
   # buffer of u_skew unplaced, DPL-0036). The legalizer names such cells
-  # (DPL-0035) only in the log, which is read as for DRT-1231 below. The
+  # (DPL-0035) only in its messages, which are captured as it runs. The
   # existing cells within 5 um of them are then freed, then within 20 um,
-  # and their nets are routed again with the rest.
+  # and their nets are routed again with the rest. (Until run r18 the names
+  # were read back from the run's log file, which the session's buffered
+  # output had not reached yet: the fallback found no name and stopped.)
   foreach reach_um {5 20 {}} {
-    set log_start [::log_size]
-    if {![catch {detailed_placement} message]} {
+    utl::teeStringBegin
+    set failed_run [catch {detailed_placement} message]
+    set text [utl::teeStringEnd]
+    if {!$failed_run} {
       break
     }
     if {$reach_um eq ""} {
       utl::error FLW 979 "Legalization failed with the cells within 20 um freed: $message"
     }
-    set failed [::log_names $log_start {DPL-0035\]\s+(\S+)}]
+    set failed [::message_names $text {DPL-0035\]\s+(\S+)}]
     utl::warn FLW 989 "Legalization failed ($message) on [llength $failed] cells; existing cells within $reach_um um of them are freed."
     set locked [::unlock_near $locked $failed $reach_um]
   }
@@ -250,19 +254,8 @@ proc ::legalize_changed {clock_cells} {
   check_placement
 }
 
-# This run's log, which the flow's run target writes as the session runs
-proc ::log_size {} {
-  set file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  return [expr {[file exists $file] ? [file size $file] : 0}]
-}
-
-# The first group of every match of a pattern in the log after an offset
-proc ::log_names {offset pattern} {
-  after 2000
-  set channel [open [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log] r]
-  seek $channel $offset
-  set text [read $channel]
-  close $channel
+# The first group of every match of a pattern in captured messages
+proc ::message_names {text pattern} {
   set names {}
   foreach {- name} [regexp -all -inline $pattern $text] {
     lappend names $name
@@ -411,24 +404,20 @@ global_route -end_incremental
 
 # A routed block's incremental detailed route can stop with DRT-1231 (a pin
 # without an access point) on a net that repair did not touch. The error
-# itself says only DRT-1231, so the pins are read from this run's log. The
-# nets of their cells then lose their wires as well, and the route runs again.
+# itself says only DRT-1231, so the pins are read from the route's messages,
+# captured as it runs. The nets of their cells then lose their wires as
+# well, and the route runs again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-set log_seen 0
 for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
+  utl::teeStringBegin
+  set failed_run [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed_run} {
     break
   }
   if {$attempt >= $::env(ECO_ROUTE_RESTARTS) || ![regexp {DRT-1231} $message]} {
     utl::error FLW 983 "Incremental detailed route failed: $message"
   }
-  after 2000
-  set channel [open $log_file r]
-  seek $channel $log_seen
-  set text [read $channel]
-  set log_seen [tell $channel]
-  close $channel
   set cleared 0
   foreach {- pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
     set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
@@ -444,7 +433,7 @@ for {set attempt 0} {1} {incr attempt} {
     }
   }
   if {$cleared == 0} {
-    utl::error FLW 984 "DRT-1231 named no cell with routed nets in $log_file."
+    utl::error FLW 984 "DRT-1231 named no cell with routed nets in the route's messages."
   }
   utl::warn FLW 985 "DRT-1231: $cleared more nets lose their wires; routing again."
 }
