@@ -302,22 +302,6 @@ proc ::unlock_near {locked names reach_um} {
 }
 ::legalize_changed $clock_cells
 
-# The global router follows every change since global_route
-# -start_incremental, and legalization moves cells that repair has already
-# handed to it. In run r18 the next setup repair after a legalization stopped
-# at its first move with GRT-0703 (no routing segment reaches a pin's
-# position), while repair before legalization ran through. The global routes
-# are therefore brought up to date after each legalization: the incremental
-# session ends, which routes the changed nets globally again and keeps their
-# guides, and a new one starts. The changed nets' detailed wires are still
-# destroyed before the last one ends, since the pin record below compares
-# against the routed database as read.
-proc ::refresh_global_routes {} {
-  global_route -end_incremental
-  global_route -start_incremental
-  utl::info FLW 977 "Global routes brought up to date after legalization."
-}
-::refresh_global_routes
 
 # Repair estimated the nets that it added or changed where it put their
 # cells, before legalization moved them. Once they have their places, those
@@ -353,24 +337,26 @@ proc ::estimate_changed_nets {} {
 # Legalization itself moves the changed cells, and in run r17 the second
 # round's legalization (which freed 478 existing cells around four buffers
 # it could not place) took setup from -10.2 ps to -26.9 ps on the changed
-# nets' estimates, with no setup repair after it. The round therefore
-# repeats, with setup repaired as well, until setup holds half its margin,
-# hold and slew hold, or three rounds have run.
+# nets' estimates. The round therefore repeats, until hold and slew hold or
+# three rounds have run. Setup is not repaired in these rounds: in run r18's
+# first tries, setup repair after a legalization stopped at its first move
+# with GRT-0703 (no global-route segment reaches a pin's position), once
+# even after the incremental global route had been ended and restarted
+# following the legalization; and where it ran, the next legalization undid
+# it (+10.0 ps repaired, -26.9 ps legalized again). What setup the rounds
+# leave is read from the routed result.
 ::estimate_changed_nets
 ::eco_summary "placed (changed nets estimated)"
 for {set round 1} {$round <= 3} {incr round} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {$setup >= $::env(ECO_SETUP_MARGIN) / 2.0 && $hold >= 0
-      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  if {$hold >= 0 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     break
   }
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
   ::eco_summary "placed (round $round repaired)"
   ::legalize_changed $clock_cells
-  ::refresh_global_routes
   ::estimate_changed_nets
   ::eco_summary "placed (round $round legalized)"
 }
