@@ -32,9 +32,12 @@ same-row assertion, hold misses by 13.9 ps at FF and clock-pin slew got worse, w
 reference, and no run is signed off. The build folder with r13, r14 and r16 was lost with its
 machine; the table's figures are those of the run records. Run r17 (`make signoff` from a clean
 checkout of 6410b65) repeated r13 on the new machine: the same placed database byte for byte, the
-same violations after each detailed-routing pass and the same final setup figures. Run p15 is the test command on a
+same violations after each detailed-routing pass and the same final setup figures. Run r18 is
+the routed repair on r17's kept base with split clock leaves (runs/r18_closure.rst); its
+incremental route had not ended when these figures were written. Run p15 is the test command on a
 clean checkout of commit 8807c38 (31.4 minutes beside a detailed route, pass; runs/p15_ci.rst);
-later commits change only route_eco.tcl, which the test command does not run, and documents.
+later commits change only route_eco.tcl and clock_eco.tcl, which the test command does not run,
+and documents.
 Every figure through the SRAMs rests on their typical-only Liberty view with a 10% derate, and
 is an estimate.
 
@@ -92,17 +95,21 @@ Open: setup, slew and clock-pin slew on r14's routed wires (signoff/pending), an
 gate-level simulation of r16's final netlist. Until r16 the repair stage gave the nets that it
 added or changed no wire at all; commit 20ebe53 gives them placement estimates, keeps sign-off's
 parasitics for every other net, estimates the changed nets again after legalization, and saves
-the repaired database before routing, and commit 778e6c8 repeats the repair after legalization,
-setup included, until it holds. The repaired netlists, those of r16's steps on the clock tree's
-database and r17's on its routed base, pass the gate-level simulation and equivalence, so r16's
-failure lies between the repaired and the final netlist and is not yet explained. `make signoff`
-from a clean checkout of commit 6410b65 on a new machine (run r17, runs/r17_signoff.rst)
-repeated r13 through detailed routing and reached the routed repair in 4 hours; the
-repair's incremental route was stopped in its first pass, so the stage has no routed result yet
-and nothing after it ran. The clock pins over the slew limit on the routed base hang below ten leaf buffers of the
-shared registers, each driving 11 to 14 registers spread over 40 to 80 um of the west strip
-(runs/r17_signoff.rst); r16's leaf moves did not cure them (135 pins against r14's 88), and
-splitting those leaves is not written yet. The 40 ps eligibility reserve is not met on B's routed wires in r14
+the repaired database before routing. After legalization the stage repairs slew and hold again
+in up to three rounds; setup repair in those rounds (commit 778e6c8) stopped with GRT-0703 in
+run r18 and was undone by the next legalization, so commit 085b161 takes it out again. The
+repaired netlists (r16's steps on the clock tree's database, r17's and r18's on the routed base)
+pass the gate-level simulation and equivalence, and so does r17's repaired netlist once filled
+and connected to the supplies, so r16's failure lies in the incremental route or the finish
+stage and is not yet explained. `make signoff` from a clean checkout of commit 6410b65 on a new
+machine (run r17, runs/r17_signoff.rst) repeated r13 through detailed routing and reached the
+routed repair in 4 hours. The clock pins over the slew limit on the routed base hang below the
+shared registers' leaf buffers, which stand 22 to 80 um from their registers, and below three
+ring leaves whose registers spread over 87 to 123 um (runs/r17_signoff.rst, runs/r18_closure.rst);
+r18's clock step moves the first and splits the second (commit 01e4388). r18's repair ran
+through to routing on its third try (runs/r18_closure.rst); its incremental route restarted
+once after DRT-1231 and had not ended when this was written, so the new repair stage still has
+no routed result and no sign-off. The 40 ps eligibility reserve is not met on B's routed wires in r14
 (+17.3 ps; r17's repair reached about +56 ps against the period on estimates), and revision 2's
 ECO has not run on a routed database, so revision 2 has no database, no views and no sign-off.
 The whole `make signoff`, about 7 hours for the base revision on this machine and 2.5 for revision
