@@ -77,13 +77,32 @@ first pass each time. The cells that DRT-1231 named (``u_sched_b/u_bank/g_row[27
 routed base put them, with the same cells, so the missing access points do not come from the
 repair's placement. Violations after each pass of the last start:
 
-====  =====  =====  =====  =====
-Pass  0      1      2      3
-====  =====  =====  =====  =====
-Left  15564  3893   3419   1889
-====  =====  =====  =====  =====
+====  =====  =====  =====  =====  =====  =====  =====  ===========
+Pass  0      1      2      3      4      5      6      7 to 19
+====  =====  =====  =====  =====  =====  =====  =====  ===========
+Left  15564  3893   3419   1889   1830   1804   1797   1776 each
+====  =====  =====  =====  =====  =====  =====  =====  ===========
 
-At 22:40 UTC the route was in its fourth pass, at 32 GB.
+From pass 7 on the route made no progress: every pass to pass 19 (23:45 UTC) left the same 1,776
+violations with the same table by layer, on one worker, 2 to 7 minutes a pass:
+
+=============  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+Layer          M1   M2   V2  M3  V3  M4  V4  M5  V5  M6  V6  M7
+=============  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+Cut spacing    0    0    0   0   17  0   22  0   16  0   17  0
+End of line    0    18   0   15  0   9   0   3   0   1   0   0
+Metal spacing  365  665  0   83  0   20  0   12  0   5   0   1
+Short          0    119  1   70  1   43  1   17  0   5   0   1
+EOL keep-out   0    105  0   53  0   59  0   20  0   12  0   0
+=============  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+In r14 and r16 the one DRT-1231 stop came in the first pass and the route then ran to no
+violation; here the second stop came after two whole passes (its first pass then left 15,564
+violations, against 13,789 in the start before). Which wires the stopped route had written back
+to the database before the restart is not known. The repaired database passes ``check_placement`` with every
+cell on the site grid, so the markers do not come from the legalization. Where the markers lie
+is not read yet: the router writes them (``5_eco_drc.rpt``) only when it ends, after pass 64 at
+this rate.
 
 Gate-level question of run r16
 ==============================

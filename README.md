@@ -34,7 +34,7 @@ machine; the table's figures are those of the run records. Run r17 (`make signof
 checkout of 6410b65) repeated r13 on the new machine: the same placed database byte for byte, the
 same violations after each detailed-routing pass and the same final setup figures. Run r18 is
 the routed repair on r17's kept base with split clock leaves (runs/r18_closure.rst); its
-incremental route had not ended when these figures were written. Run p15 is the test command on a
+incremental route stalled at 1,776 violations. Run p15 is the test command on a
 clean checkout of commit 8807c38 (31.4 minutes beside a detailed route, pass; runs/p15_ci.rst);
 later commits change only route_eco.tcl and clock_eco.tcl, which the test command does not run,
 and documents.
@@ -107,9 +107,10 @@ routed repair in 4 hours. The clock pins over the slew limit on the routed base 
 shared registers' leaf buffers, which stand 22 to 80 um from their registers, and below three
 ring leaves whose registers spread over 87 to 123 um (runs/r17_signoff.rst, runs/r18_closure.rst);
 r18's clock step moves the first and splits the second (commit 01e4388). r18's repair ran
-through to routing on its third try (runs/r18_closure.rst); its incremental route restarted
-once after DRT-1231 and had not ended when this was written, so the new repair stage still has
-no routed result and no sign-off. The 40 ps eligibility reserve is not met on B's routed wires in r14
+through to routing on its third try (runs/r18_closure.rst); its incremental route stopped twice
+with DRT-1231, the second time after two whole passes, and from its eighth pass after that
+restart it made no progress (1,776 violations in every pass to the twentieth), so the new repair
+stage still has no clean routed result and no sign-off. The 40 ps eligibility reserve is not met on B's routed wires in r14
 (+17.3 ps; r17's repair reached about +56 ps against the period on estimates), and revision 2's
 ECO has not run on a routed database, so revision 2 has no database, no views and no sign-off.
 The whole `make signoff`, about 7 hours for the base revision on this machine and 2.5 for revision
