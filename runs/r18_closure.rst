@@ -108,8 +108,25 @@ Gate-level question of run r16
 ==============================
 
 Run r16's final netlist failed gate-level simulation at the SRAM model's same-row assertion,
-while every repaired netlist since passes. Filler placement and ``global_connect``, the finish
-steps of the repair stage, were run on r17's repaired database (``5_eco_repaired.odb``, no
-routing) and sign-off's gate-level simulation passed on the result (24 of 24,
-``-D stage=5_filled``). The cause therefore lies in the incremental route or in the flow's finish
-stage, or in a difference of r16's repair that the later repairs do not repeat.
+while every repaired netlist since passes. The repair stage's own finish steps (filler placement
+and ``global_connect``) and then the flow's finish stage (``do-finish``: density fill, final
+report, ``6_final.odb``) were run on r17's repaired database (``5_eco_repaired.odb``, without
+routing, in a scratch variant); sign-off's gate-level simulation passed on both results (24 of
+24, ``-D stage=5_filled`` and ``-D stage=6_final``). Detailed routing changes no cell or
+connection, so none of the stages after repair that could be run again explains r16's failure;
+r16's own repaired netlist no longer exists (its build folder was lost), and the failure is not
+reproduced.
+
+Next
+====
+
+- Read the markers when the route ends (``5_eco_drc.rpt`` of the base variant's reports in the
+  worktree's run), and route again from the stalled database with the wires of the nets at the
+  markers destroyed, rather than repair again.
+- On DRT-1231 the route starts again from its first pass; a stop late in the route costs its
+  passes and, here, the convergence. Candidates: clear again the wires of every net that the
+  repair changed before a restart, and look for pins without access points before the route
+  (``pin_access``), so that their nets lose their wires before the first pass.
+- Legalization frees 305 and 475 existing cells around the few cells that it cannot place, which
+  adds their nets to the route; the cause of the unplaceable cells (a moved clock leaf of the
+  ring, three wire buffers at the west edge) is not read yet.

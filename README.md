@@ -99,9 +99,9 @@ the repaired database before routing. After legalization the stage repairs slew 
 in up to three rounds; setup repair in those rounds (commit 778e6c8) stopped with GRT-0703 in
 run r18 and was undone by the next legalization, so commit 085b161 takes it out again. The
 repaired netlists (r16's steps on the clock tree's database, r17's and r18's on the routed base)
-pass the gate-level simulation and equivalence, and so does r17's repaired netlist once filled
-and connected to the supplies, so r16's failure lies in the incremental route or the finish
-stage and is not yet explained. `make signoff` from a clean checkout of commit 6410b65 on a new
+pass the gate-level simulation and equivalence, and so does r17's repaired netlist once filled,
+connected to the supplies and taken through the flow's finish stage, so r16's failure is not
+reproduced and not explained. `make signoff` from a clean checkout of commit 6410b65 on a new
 machine (run r17, runs/r17_signoff.rst) repeated r13 through detailed routing and reached the
 routed repair in 4 hours. The clock pins over the slew limit on the routed base hang below the
 shared registers' leaf buffers, which stand 22 to 80 um from their registers, and below three
