@@ -64,6 +64,7 @@ r16  f828647     20          repair(23) -103.1    -11110   -13.9   n/a       0  
 p14  f828647     20          CI (24)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 p15  f828647     20          CI (25)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 r17  f828647     20          final (26) -85.9     -20986   n/a     n/a       0     n/a     n/a
+r18  f828647     20          repair(27) n/a       n/a      n/a     n/a       1776  n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -156,6 +157,12 @@ clock tree, global and detailed routing repeated r13 exactly (detailed routing 3
 0 violations after pass 11); WNS and TNS are the flow's final report. Its routed repair (commit
 8807c38) was stopped in its incremental route (runs/r17_signoff.rst).
 
+(27) Run r18: the routed repair (commit c8b1040 with the rounds' setup repair and the restart of
+the incremental global route taken out) on r17's kept routed base, with split clock leaves. Its
+incremental route stopped twice with DRT-1231 and stalled at 1,776 violations from its eighth
+pass after the second restart; the DRC column is the router's count, not sign-off's
+(runs/r18_closure.rst).
+
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
 p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
@@ -169,4 +176,5 @@ checkout of commit d9371c1, with run p9 on 5089a68), e1_eco_trial.rst (the revis
 copy of r13's global-route database) r14_closure.rst (the first routed repair of r13), p12_ci.rst (the test command on a clean
 checkout of commit 751b30e, with run p11 on 510ad47), r16_closure.rst (the second routed repair
 of r13, with run r15) p13_ci.rst (the test command on a clean checkout of commit 8ae68ad), p14_ci.rst and p15_ci.rst (the same on
-commits 20ebe53 and 8807c38) and r17_signoff.rst (``make signoff`` from a clean checkout on a new machine).
+commits 20ebe53 and 8807c38) r17_signoff.rst (``make signoff`` from a clean checkout on a new machine) and r18_closure.rst
+(the routed repair with split clock leaves on r17's kept base).
