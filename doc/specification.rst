@@ -706,7 +706,12 @@ arrivals. It then:
   arrival to that of the other registers of its region. The subtree's nets are replaced by new
   ones, so that the old wires' parasitics leave with them;
 - moves every other leaf clock buffer that stands more than 20 um from the mean place of its
-  registers to that place (the macros' clock buffers excepted);
+  registers to that place (the macros' clock buffers excepted), and splits a leaf whose registers'
+  bounding box has a half perimeter over 30 um and whose clock pins see more than 45 ps at SS on
+  sign-off's parasitics: its registers, sorted along the box's longer side, are cut into runs of
+  equal count, one for each 30 um (at least two registers a run), and a copy of the leaf (same
+  cell, input net, non-default rule and placement group) stands at the mean place of each run but
+  the first, which the leaf keeps;
 - takes placement estimates for the nets that have no extracted wires (the renewed clock nets now,
   and each net that repair adds or changes as it makes it) and keeps sign-off's parasitics for
   every other net. Until run r16 those nets carried no wire at all in repair's view: the re-placed
@@ -724,9 +729,10 @@ arrivals. It then:
   shared neighbours. Where a cell finds no free site, the existing cells within 5 um of the free
   ones, and then within 20 um, are freed as well. The nets whose pins or cells' places changed are
   then estimated again at their places. Since legalization moves the changed cells, slew and
-  capacitance (10% margin), setup and hold are then repaired again and the cells legalized again,
-  still under the read eligibility reserve, until setup holds half its margin, hold and slew hold,
-  or three such rounds have run;
+  capacitance (10% margin) and hold are then repaired again and the cells legalized again, still
+  under the read eligibility reserve, until hold and slew hold or three such rounds have run.
+  Setup is not repaired in these rounds: after a legalization it stopped with GRT-0703 in run
+  r18, and the next legalization undid it;
 - saves the repaired database (``5_eco_repaired.odb``) before routing, so that the logic checks
   can run on its netlist while the route runs;
 - removes the wires of every signal and clock net whose pins changed or moved, and routes them
