@@ -320,7 +320,10 @@ proc ::clock_eco_split {inst loads runs} {
   set count [llength $sorted]
   set rule [$output getNonDefaultRule]
   set group [$inst getGroup]
-  set base [string map {/ _} [$inst getName]]
+  # An escaped name (clkbuf_2_0__f_u_ring\/log_clk) loses its backslash too:
+  # in run r18 a copy's net named clknet_split_1_clkbuf_2_2__f_u_ring\_log_clk
+  # stopped the final report's SPEF reader with a syntax error (STA-1670).
+  set base [string map {/ _ \\ {}} [$inst getName]]
   set copies {}
   for {set run 0} {$run < $runs} {incr run} {
     set first [expr {($run * $count) / $runs}]
