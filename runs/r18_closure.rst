@@ -83,8 +83,8 @@ Pass  0      1      2      3      4      5      6      7 to 19
 Left  15564  3893   3419   1889   1830   1804   1797   1776 each
 ====  =====  =====  =====  =====  =====  =====  =====  ===========
 
-From pass 7 on the route made no progress: every pass to pass 19 (23:45 UTC) left the same 1,776
-violations with the same table by layer, on one worker, 2 to 7 minutes a pass:
+From pass 7 on the route made almost no progress: passes 7 to 63 left 1,776 violations each, on
+one worker, 2 to 7 minutes a pass, and pass 64, the router's last, ended at 00:01 UTC with 1,775:
 
 =============  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
 Layer          M1   M2   V2  M3  V3  M4  V4  M5  V5  M6  V6  M7
@@ -96,13 +96,56 @@ Short          0    119  1   70  1   43  1   17  0   5   0   1
 EOL keep-out   0    105  0   53  0   59  0   20  0   12  0   0
 =============  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
 
-In r14 and r16 the one DRT-1231 stop came in the first pass and the route then ran to no
-violation; here the second stop came after two whole passes (its first pass then left 15,564
-violations, against 13,789 in the start before). Which wires the stopped route had written back
-to the database before the restart is not known. The repaired database passes ``check_placement`` with every
-cell on the site grid, so the markers do not come from the legalization. Where the markers lie
-is not read yet: the router writes them (``5_eco_drc.rpt``) only when it ends, after pass 64 at
-this rate.
+(the table of pass 9; pass 64 differs by one marker). In r14 and r16 the one DRT-1231 stop came in
+the first pass and the route then ran to no violation; here the second stop came after two whole
+passes (its first pass then left 15,564 violations, against 13,789 in the start before). Which
+wires the stopped route had written back to the database before the restart is not known. The
+repaired database passes ``check_placement`` with every cell on the site grid.
+
+The router's marker file (``5_eco_drc.rpt``), read with a short script: 864 of the markers'
+sources are VDD or VSS, nearly all metal spacing on M1 (295) and M2 (468) between a clock net and
+a supply rail, for example ``clknet_0_u_sched_a/u_decode/d1_clock`` and the queue entry clocks
+(``g_entry[1].entry_clock``) against VDD; 56 marker sources are clock gate cells of the bank rows
+and the queue entries. The markers gather in two areas of about 40 x 10 um, x 40 to 80 um at
+y 50 to 60 um (region B, 290 markers) and x 60 to 80 um at y 100 to 110 um (region A, 195). Why the
+repair's route reached those gated clock nets (a freed clock gate or buffer that legalization
+moved, or a DRT-1231 clearance) is not read yet.
+
+Finish and partial sign-off
+===========================
+
+The stage's finish step (``do-finish``) stopped in the final report with STA-1670: the SPEF that
+it wrote named the split leaves' copies and nets with the leaf's escape backslash
+(``clknet_split_1_clkbuf_2_2__f_u_ring\_log_clk``), which its reader rejects. Commit 60c702e
+removes the backslash from those names. For this record only, the 12 names were renamed in the
+variant's ``5_route.odb`` by a one-off script (no other change), the finish step ran again, and
+sign-off ran the checks that need no GDS (``signoff run --only
+parasitics,slack,clocks,electrical,gatesim,routing -D variant=closure_a``, folder
+``build/signoff/r18``). DRC, LVS and the rest were not run. Figures:
+
+- Gate-level simulation: 24 of 24 on the final netlist.
+- Routing: passes (6 of 6), although the router left 1,775 markers; DRC was not run.
+- Setup at SS: -114.5 ps on 614 of 20,102 endpoints (TNS -16.72 ns), worst from
+  ``u_ring/params_ring[128]`` to ``u_sched_b/u_rank/raa_request``; the RAA permission bits
+  ``u_sched_b/u_rank/raa_allowed[13]`` (-93.0 ps), B's pick grant to the write queue's hit
+  (-102.4 ps) and A's bank select to ``bank_pre`` (-77.8 ps) follow. The repair's estimate for
+  ``raa_allowed[13]`` was -26.9 ps under the 40 ps reserve, that is about +13 ps against the
+  period: the routed, extracted wires of those long nets from the ring in the west strip to
+  region B read about 100 ps slower than the estimates that repair used.
+- Hold at FF: -10.4 ps on 4 endpoints, from ``u_sched_a/u_issue/issue_tid[28]`` to
+  ``u_compare/record_a_first[99]`` (r16: -13.9 ps on the same kind of path).
+- Clocks: port skew passes, 48.4 ps at SS against 55.6 ps (r17's base: 61.7 ps, failed, under B's
+  issue record gate, which the clock step re-placed); clock-pin slew at TT fails on 115
+  of 9,645 pins (r17's base: 136), worst 112.0 ps at ``u_compare/compare_count[17]/CLK`` (r16's
+  worst pin as well).
+- Electrical: slew over 0.32 ns on 86 pins at SS (r17's base: 683 before repair), worst 0.540 ns
+  at ``u_compare/load_slew11009/A`` and 0.508 ns at ``output993/A``.
+- Parasitics: pass.
+
+``flow/clock_slew_report.tcl`` on this folder warned STA-1648 for escaped instance names such as
+``clkbuf_4_12__f_u_sched_b/u_decode/d1_clock``: its SPEF reading does not find the instances
+whose names hold an escaped slash, which explains why it counted fewer pins than sign-off on r17
+(the pins under B's issue record gate). It is not fixed yet.
 
 Gate-level question of run r16
 ==============================
@@ -120,9 +163,11 @@ reproduced.
 Next
 ====
 
-- Read the markers when the route ends (``5_eco_drc.rpt`` of the base variant's reports in the
-  worktree's run), and route again from the stalled database with the wires of the nets at the
-  markers destroyed, rather than repair again.
+- Route again from r18's stalled database (variant ``closure_a`` under build/, with the one-off
+  rename) with the wires of the nets at the markers destroyed, and find why the repair's route
+  reached the gated clock nets, rather than repair again from the base.
+- A second repair on r18's own extracted parasitics would see the routed delay of the nets that
+  the first one changed, whose estimates read about 100 ps fast on the ring-to-B paths.
 - On DRT-1231 the route starts again from its first pass; a stop late in the route costs its
   passes and, here, the convergence. Candidates: clear again the wires of every net that the
   repair changed before a restart, and look for pins without access points before the route
