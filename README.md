@@ -34,7 +34,7 @@ machine; the table's figures are those of the run records. Run r17 (`make signof
 checkout of 6410b65) repeated r13 on the new machine: the same placed database byte for byte, the
 same violations after each detailed-routing pass and the same final setup figures. Run r18 is
 the routed repair on r17's kept base with split clock leaves (runs/r18_closure.rst); its
-incremental route stalled at 1,776 violations. Run p15 is the test command on a
+incremental route ended with 1,775 markers, and its partial sign-off is in the Status below. Run p15 is the test command on a
 clean checkout of commit 8807c38 (31.4 minutes beside a detailed route, pass; runs/p15_ci.rst);
 later commits change only route_eco.tcl and clock_eco.tcl, which the test command does not run,
 and documents.
@@ -108,9 +108,14 @@ shared registers' leaf buffers, which stand 22 to 80 um from their registers, an
 ring leaves whose registers spread over 87 to 123 um (runs/r17_signoff.rst, runs/r18_closure.rst);
 r18's clock step moves the first and splits the second (commit 01e4388). r18's repair ran
 through to routing on its third try (runs/r18_closure.rst); its incremental route stopped twice
-with DRT-1231, the second time after two whole passes, and from its eighth pass after that
-restart it made no progress (1,776 violations in every pass to the twentieth), so the new repair
-stage still has no clean routed result and no sign-off. The 40 ps eligibility reserve is not met on B's routed wires in r14
+with DRT-1231, the second time after two whole passes, and ended after its 64th pass with 1,775
+markers, most of them supply-rail spacing of gated clock nets in two areas of the regions. Its
+final netlist passes the gate-level simulation (24 of 24), and a partial sign-off without GDS
+(build/signoff/r18) gives setup -114.5 ps on 614 endpoints (ring-to-B and pick paths, whose
+repaired nets read about 100 ps slower extracted than estimated), hold -10.4 ps on 4 record
+endpoints at FF, clock-pin slew over 60 ps on 115 pins, slew over 0.32 ns on 86 pins, while port
+skew (48.4 ps) and the routing check pass; DRC and LVS were not run. The new repair stage
+therefore has no clean routed result and no sign-off. The 40 ps eligibility reserve is not met on B's routed wires in r14
 (+17.3 ps; r17's repair reached about +56 ps against the period on estimates), and revision 2's
 ECO has not run on a routed database, so revision 2 has no database, no views and no sign-off.
 The whole `make signoff`, about 7 hours for the base revision on this machine and 2.5 for revision
@@ -173,7 +178,7 @@ signoff/pending; own checks use keys without a colon there.
 | `make cases` | regenerates the bench cases from the reference model |
 | `python3 scripts/four_state_sim.py` | the four-state reset check in Icarus |
 | `python3 scripts/scan_shift_sim.py --netlist N --chains C` | the shift simulation through every chain of a scan netlist and its chain list |
-| `CLOCK_SLEW_SIGNOFF=build/signoff/NAME openroad -no_splash -exit flow/clock_slew_report.tcl` | the register clock pins over 60 ps at TT in a sign-off run's folder, grouped by driver (counts fewer pins than sign-off: it misses those under B's issue record gate) |
+| `CLOCK_SLEW_SIGNOFF=build/signoff/NAME openroad -no_splash -exit flow/clock_slew_report.tcl` | the register clock pins over 60 ps at TT in a sign-off run's folder, grouped by driver (counts fewer pins than sign-off: its SPEF reading does not find instances whose names hold an escaped slash, STA-1648, such as the buffers under B's issue record gate) |
 | `make route-eco-logic` | gate-level simulation and equivalence on the repaired netlist that `make route-eco` saves before its incremental route |
 
 What each stage cost in runs r13 and r14 (15-core machine, 8 threads to global routing, 12 for
