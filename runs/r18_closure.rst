@@ -142,6 +142,13 @@ parasitics,slack,clocks,electrical,gatesim,routing -D variant=closure_a``, folde
   at ``u_compare/load_slew11009/A`` and 0.508 ns at ``output993/A``.
 - Parasitics: pass.
 
+.. image:: r18_final.png
+   :width: 350
+
+*r18's final database with its signal wires (``flow/picture.tcl`` with PICTURE_ROUTES = 1,
+reduced to 700 pixels wide with ImageMagick's convert): region A north, region B south, the
+comparator's channel between them, the shared strip along the west edge.*
+
 ``flow/clock_slew_report.tcl`` on this folder warned STA-1648 for escaped instance names such as
 ``clkbuf_4_12__f_u_sched_b/u_decode/d1_clock``: its SPEF reading does not find the instances
 whose names hold an escaped slash, which explains why it counted fewer pins than sign-off on r17
