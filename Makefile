@@ -137,11 +137,18 @@ SIGNOFF_OUT = build/signoff/full
 # off), its views, own checks (scripts/own_checks.py) and sign-off, then the
 # revision 2 ECO on the closure database, its views, its own targets and its
 # sign-off.
-# Every step runs; the target fails if any does.
+# Every step runs whose inputs exist; the target fails if any fails. The
+# revision 2 steps need the routed repair's database, and the sign-off of
+# the repair needs its route: without them they are skipped with a message
+# (until run r18 they ran on the missing databases and failed one by one).
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-rev2 || status=1; \
+	if [ -f $(ECO_RESULTS_DIR)/6_final.odb ]; then \
+	  $(MAKE) --no-print-directory signoff-rev2 || status=1; \
+	else \
+	  echo "signoff: revision 2 skipped, $(ECO_RESULTS_DIR)/6_final.odb is missing"; status=1; \
+	fi; \
 	exit $$status
 
 # The routed repair reads the parasitics that the sign-off command extracts
@@ -149,8 +156,11 @@ signoff:
 signoff-base: final
 	status=0; \
 	signoff run signoff/sched_pair.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory route-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-closure || status=1; \
+	if $(MAKE) --no-print-directory route-eco; then \
+	  $(MAKE) --no-print-directory signoff-closure || status=1; \
+	else \
+	  echo "signoff: sign-off of the routed repair skipped, make route-eco failed"; status=1; \
+	fi; \
 	exit $$status
 
 signoff-closure:

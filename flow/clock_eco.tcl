@@ -253,14 +253,73 @@ proc ::clock_eco_subtrees {} {
 # are sorted along the box's longer side and cut into as many runs of equal
 # count as the half perimeter holds CLOCK_ECO_SPLIT_UM (at least two
 # registers a run); the leaf keeps the first run and moves to its mean place,
-# and a copy of the leaf (same cell, same input net, same non-default rule,
-# same placement group) stands at the mean place of each other run. Dummy
-# loads stay on the leaf. The copies' delay equals the leaf's less the wire
+# and a copy of the leaf (same cell, same input net, same non-default rule)
+# stands at the mean place of each other run. Dummy loads stay on the leaf
+# and move with it (below). The copies' delay equals the leaf's less the wire
 # that the split removes, so those registers' clock arrives earlier; repair
 # that follows sees it on the copies' estimated nets.
 set ::clock_eco_leaf_reach_um 20.0
 set ::clock_eco_split_um      30.0
 set ::clock_eco_split_slew_ps 45.0
+
+# A moved leaf, each copy of a split leaf and the leaf's dummy loads take
+# the placement group (fence) of the leaf's registers, or none when those
+# stand outside both regions. Clock tree synthesis put the leaves of the
+# shared registers 60 to 79, whose registers stand in the west strip at
+# y 120 to 146 um, into region B's group at the region's north-west edge
+# (y 68 to 75 um). Until run r18 the leaf kept that group, and legalization,
+# which keeps a grouped cell inside its fence, put each moved leaf back on
+# its old site: the leaves stood where they were, and the clock pins below
+# them kept up to 112 ps at TT (u_compare/compare_count[17]). The dummy
+# loads (clkload*, inverters that clock tree synthesis hung on a leaf to
+# balance its delay) move to the leaf's new place, so that their load stays
+# on the leaf without the wire back to the old place.
+proc ::clock_eco_regroup {inst loads} {
+  set groups {}
+  foreach load $loads {
+    set group [[[lindex $load 0] getInst] getGroup]
+    dict incr groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+  }
+  set best ""
+  set most -1
+  dict for {name count} $groups {
+    if {$count > $most} {
+      set best $name
+      set most $count
+    }
+  }
+  set old [$inst getGroup]
+  if {$old ne "NULL" && [$old getName] ne $best} {
+    $old removeInst $inst
+  }
+  if {$best ne "" && ($old eq "NULL" || [$old getName] ne $best)} {
+    [[ord::get_db_block] findGroup $best] addInst $inst
+  }
+}
+
+# Moves the dummy loads of a leaf net to the leaf's place and gives them the
+# leaf's group; returns their names
+proc ::clock_eco_move_dummies {inst} {
+  set moved {}
+  set group [$inst getGroup]
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkload* [$load getName]]} {
+      continue
+    }
+    $load setLocation {*}[$inst getLocation]
+    $load setPlacementStatus PLACED
+    set old [$load getGroup]
+    if {$old ne "NULL" && $old ne $group} {
+      $old removeInst $load
+    }
+    if {$group ne "NULL" && $old ne $group} {
+      $group addInst $load
+    }
+    lappend moved [$load getName]
+  }
+  return $moved
+}
 
 # The largest slew (ps) at a clock pin of the given loads, on the parasitics
 # read so far
@@ -319,7 +378,6 @@ proc ::clock_eco_split {inst loads runs} {
   set sorted [lsort -integer -index $axis $loads]
   set count [llength $sorted]
   set rule [$output getNonDefaultRule]
-  set group [$inst getGroup]
   # An escaped name (clkbuf_2_0__f_u_ring\/log_clk) loses its backslash too:
   # in run r18 a copy's net named clknet_split_1_clkbuf_2_2__f_u_ring\_log_clk
   # stopped the final report's SPEF reader with a syntax error (STA-1670).
@@ -333,6 +391,7 @@ proc ::clock_eco_split {inst loads runs} {
     if {$run == 0} {
       $inst setLocation {*}$place
       $inst setPlacementStatus PLACED
+      ::clock_eco_regroup $inst $part
       continue
     }
     set name "clkbuf_split_${run}_$base"
@@ -351,9 +410,7 @@ proc ::clock_eco_split {inst loads runs} {
     }
     $copy setLocation {*}$place
     $copy setPlacementStatus PLACED
-    if {$group ne "NULL"} {
-      $group addInst $copy
-    }
+    ::clock_eco_regroup $copy $part
     lappend copies $name
   }
   return $copies
@@ -410,7 +467,7 @@ proc ::clock_eco_leaves {skip} {
       set out_net [$output getNet]
       set in_net  [[$inst findITerm A] getNet]
       set copies [::clock_eco_split $inst $loads $runs]
-      lappend added {*}$copies
+      lappend added {*}$copies {*}[::clock_eco_move_dummies $inst]
       lappend moved $name
       incr split
       dict set nets $in_net 1
@@ -427,7 +484,9 @@ proc ::clock_eco_leaves {skip} {
     }
     $inst setLocation {*}$center
     $inst setPlacementStatus PLACED
+    ::clock_eco_regroup $inst $loads
     lappend moved $name
+    lappend added {*}[::clock_eco_move_dummies $inst]
     dict set nets [[$inst findITerm A] getNet] 1
     dict set nets [$output getNet] 1
     utl::info FLW 991 [format "%s: leaf buffer %.1f um from its registers' mean place (clock pins up to %.1f ps), moved there." \
@@ -437,6 +496,6 @@ proc ::clock_eco_leaves {skip} {
     ::clock_eco_renew $net
   }
   sta::delays_invalid
-  utl::info FLW 992 "[expr {[llength $moved] - $split}] leaf buffers moved to their registers, $split leaves split with [llength $added] copies."
+  utl::info FLW 992 "[expr {[llength $moved] - $split}] leaf buffers moved to their registers, $split leaves split; [llength $added] copies and dummy loads placed with them."
   return [concat $moved $added]
 }

@@ -2,8 +2,10 @@
 # route_eco.tcl      Setup, hold and slew repair on the routed database
 # ----------------------------------------------------------------------------
 # Runs in the flow's environment of the routed variant (make route-eco) and
-# writes 5_route.odb and 5_route.sdc of the variant ECO_VARIANT, which the
-# flow's finish stage then fills, reports and streams.
+# writes 5_eco_repaired.odb (the repaired netlist, for the logic checks) and
+# 5_eco_groute.odb (with the changed nets' global route) of the variant
+# ECO_VARIANT; flow/route_eco_drt.tcl then routes it in detail and writes
+# 5_route.odb, which the flow's finish stage fills, reports and streams.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -21,6 +23,40 @@ file mkdir $out_dir
 # sign-off sees. The flow's own estimate of the routed wires is not used.
 # Nets that repair adds or changes have no extracted wires until they are
 # routed, so setup is repaired to ECO_SETUP_MARGIN (make route-eco).
+#
+# Clock tree synthesis names the nets and buffers of a gated clock after
+# the gate's escaped name, with its backslash (clknet_0_u_sched_a\/u_decode
+# \/d2_clock), and the sign-off extraction writes those names without it,
+# so that read_spef found none of them (STA-1650): in run r18 repair saw
+# the gated trees of both schedulers' issue records, decode stages and
+# parameter registers on placement estimates, and the hold that sign-off
+# then measured at u_compare/record_a_first (-10.4 ps at FF) was not seen.
+# Those nets and cells therefore take the name without the backslash first,
+# where no other object has it.
+proc ::plain_names {} {
+  set block [ord::get_db_block]
+  set nets 0
+  set insts 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set plain [string map {\\/ /} $name]
+    if {$plain ne $name && [$block findNet $plain] eq "NULL"} {
+      $net rename $plain
+      incr nets
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set plain [string map {\\/ /} $name]
+    if {$plain ne $name && [$block findInst $plain] eq "NULL"} {
+      $inst rename $plain
+      incr insts
+    }
+  }
+  utl::info FLW 977 "$nets nets and $insts cells renamed without the escape before '/'."
+}
+::plain_names
+
 foreach {corner spef} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
   if {![file exists $spef]} {
     utl::error FLW 980 "Sign-off parasitics $spef are missing; run the full sign-off on the routed variant first."
@@ -388,52 +424,14 @@ utl::info FLW 982 "$touched nets changed by repair lose their wires."
 
 global_route -end_incremental
 
-# A routed block's incremental detailed route can stop with DRT-1231 (a pin
-# without an access point) on a net that repair did not touch. The error
-# itself says only DRT-1231, so the pins are read from the route's messages,
-# captured as it runs. The nets of their cells then lose their wires as
-# well, and the route runs again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed_run [catch {detailed_route {*}$route_args} message]
-  set text [utl::teeStringEnd]
-  if {!$failed_run} {
-    break
-  }
-  if {$attempt >= $::env(ECO_ROUTE_RESTARTS) || ![regexp {DRT-1231} $message]} {
-    utl::error FLW 983 "Incremental detailed route failed: $message"
-  }
-  set cleared 0
-  foreach {- pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  if {$cleared == 0} {
-    utl::error FLW 984 "DRT-1231 named no cell with routed nets in the route's messages."
-  }
-  utl::warn FLW 985 "DRT-1231: $cleared more nets lose their wires; routing again."
-}
-
-# ----------------------------------------------------------------------------
-# Fill and supplies
-# ----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-estimate_parasitics -global_routing
-::eco_summary "after (estimated wires)"
-
-write_db  $out_dir/5_route.odb
+# The detailed route runs in processes of its own (flow/route_eco_drt.tcl,
+# make route-eco), which read this database with its global route guides.
+# Until run r18 it ran here and, after a DRT-1231 stop, again in the same
+# process: the router then kept its design from the stopped run (it neither
+# read the database again nor rebuilt its shape query), and it ended after
+# 64 passes with 1,775 markers, mostly clock nets against the supply rails.
+# The router's own check (check_drc) on the database that it wrote found 23
+# and 50 markers in the two areas where it had reported 195 and 365, the
+# same count as on the routed base (22 and 46).
+write_db $out_dir/5_eco_groute.odb
 write_sdc $out_dir/5_route.sdc
