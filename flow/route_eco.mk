@@ -46,7 +46,8 @@ ECO_BASE_RESULTS = 1_2_yosys.v 1_synth.sdc 2_1_floorplan.odb 3_place.odb 4_cts.o
 ECO_RESULTS_DIR = $(FLOW_WORK)/results/asap7/sched_pair/$(ECO_VARIANT)
 ECO_STAMP = $(PYTHON) scripts/eco_stamp.py --stamp $(FLOW_WORK)/stamps/route-eco-$(ECO_VARIANT).json \
   $(foreach file,flow/route_eco.tcl flow/route_eco_drt.tcl flow/clock_eco.tcl flow/regions.tcl \
-    flow/geometry.tcl flow/path_groups.tcl flow/route_eco.mk flow/config.mk scripts/eco_stamp.py,--input $(file)) \
+    flow/geometry.tcl flow/path_groups.tcl flow/route_eco.mk flow/config.mk scripts/eco_stamp.py \
+    scripts/spef_escape.py,--input $(file)) \
   $(foreach file,5_route.odb 5_route.sdc 6_final.odb,--input $(FLOW_RESULTS)/$(file)) \
   --setting "$(FLOW_ROUTE)" \
   --setting "$(filter-out ECO_SPEF_%,$(ECO_SETTINGS))" \

@@ -25,42 +25,43 @@ file mkdir $out_dir
 # routed, so setup is repaired to ECO_SETUP_MARGIN (make route-eco).
 #
 # Clock tree synthesis names the nets and buffers of a gated clock after
-# the gate's escaped name, with its backslash (clknet_0_u_sched_a\/u_decode
-# \/d2_clock), and the sign-off extraction writes those names without it,
-# so that read_spef found none of them (STA-1650): in run r18 repair saw
-# the gated trees of both schedulers' issue records, decode stages and
-# parameter registers on placement estimates, and the hold that sign-off
-# then measured at u_compare/record_a_first (-10.4 ps at FF) was not seen.
-# Those nets and cells therefore take the name without the backslash first,
-# where no other object has it.
-proc ::plain_names {} {
+# the gate's escaped name, with a backslash before each '/' (clknet_0_u_sched_a
+# \/u_decode\/d2_clock), and the sign-off extraction writes those names
+# without it, so that read_spef found none of them (STA-1650): in run r18
+# repair saw the gated trees of both schedulers' issue records, decode
+# stages and parameter registers on placement estimates, and the hold that
+# sign-off then measured at u_compare/record_a_first (-10.4 ps at FF) was not
+# seen. Repair therefore reads copies of the files in which those names are
+# the database's again (scripts/spef_escape.py). Renaming the database's
+# objects instead does not help: OpenSTA keeps the names it read at load.
+proc ::escaped_spefs {out_dir} {
   set block [ord::get_db_block]
-  set nets 0
-  set insts 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    set plain [string map {\\/ /} $name]
-    if {$plain ne $name && [$block findNet $plain] eq "NULL"} {
-      $net rename $plain
-      incr nets
+  set list $out_dir/escaped_names.txt
+  set file [open $list w]
+  set count 0
+  foreach object [concat [$block getNets] [$block getInsts]] {
+    set name [$object getName]
+    if {[string first "\\/" $name] >= 0} {
+      puts $file $name
+      incr count
     }
   }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set plain [string map {\\/ /} $name]
-    if {$plain ne $name && [$block findInst $plain] eq "NULL"} {
-      $inst rename $plain
-      incr insts
+  close $file
+  utl::info FLW 977 "$count nets and cells have an escaped '/' in their names."
+  set spefs {}
+  foreach {corner spef} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
+    if {![file exists $spef]} {
+      utl::error FLW 980 "Sign-off parasitics $spef are missing; run the full sign-off on the routed variant first."
     }
+    set copy $out_dir/[file tail $spef]
+    utl::info FLW 976 [exec python3 scripts/spef_escape.py --names $list --in $spef --out $copy]
+    lappend spefs $corner $copy
   }
-  utl::info FLW 977 "$nets nets and $insts cells renamed without the escape before '/'."
+  return $spefs
 }
-::plain_names
+set ::eco_spefs [::escaped_spefs $out_dir]
 
-foreach {corner spef} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
-  if {![file exists $spef]} {
-    utl::error FLW 980 "Sign-off parasitics $spef are missing; run the full sign-off on the routed variant first."
-  }
+foreach {corner spef} $::eco_spefs {
   read_spef -corner $corner $spef
 }
 
@@ -139,7 +140,7 @@ lappend clock_cells {*}[::clock_eco_leaves $clock_cells]
 # files still name the nets that the clock step replaced, which read_spef
 # reports as not found.
 estimate_parasitics -placement
-foreach {corner spef} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
+foreach {corner spef} $::eco_spefs {
   read_spef -corner $corner $spef
 }
 ::eco_summary clock
