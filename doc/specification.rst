@@ -694,11 +694,20 @@ after the tree and after global routing.
 7.8 Routed repair
 -----------------
 
-The routed base variant is repaired once more on the wires that sign-off extracts from it
-(``make route-eco``, ``flow/route_eco.tcl``), and the result is the variant ``closure``, the base
-revision that is signed off and handed off. The stage reads the sign-off command's parasitics of
-the routed base variant at SS and FF, so that it starts from sign-off's own slack, slew and clock
-arrivals. It then:
+The routed base variant is repaired on the wires that sign-off extracts from it (``make
+route-eco``, ``flow/route_eco.tcl`` and ``flow/route_eco_drt.tcl``), in two passes: the first
+repairs the routed base into the variant ``closure_1``, the second repairs ``closure_1`` on its
+own extracted wires into the variant ``closure``, the base revision that is signed off and handed
+off. The first pass repairs the nets that it changes on placement estimates, and in run r18 the
+routed, extracted wires of the long nets from the ring in the west strip to region B read about
+100 ps slower than those estimates; the second pass sees them extracted and changes only a few
+nets. Each pass reads the sign-off command's parasitics of the variant that it starts from at SS
+and FF, so that it starts from sign-off's own slack, slew and clock arrivals. Clock tree
+synthesis names a gated clock's nets and buffers after the gate's escaped name, with a backslash
+before each '/', which the sign-off extraction drops; the pass reads copies of the files with the
+database's names restored (``scripts/spef_escape.py``), since until run r18 those nets (the
+gated trees of the issue records, decode stages and parameter registers among them) were not
+found and kept placement estimates. It then:
 
 - re-places every gated clock subtree whose root buffer stands more than 50 um from its clock gate
   (``flow/clock_eco.tcl``): the root goes beside the gate, each leaf buffer to the mean place of its
@@ -710,8 +719,12 @@ arrivals. It then:
   bounding box has a half perimeter over 30 um and whose clock pins see more than 45 ps at SS on
   sign-off's parasitics: its registers, sorted along the box's longer side, are cut into runs of
   equal count, one for each 30 um (at least two registers a run), and a copy of the leaf (same
-  cell, input net, non-default rule and placement group) stands at the mean place of each run but
-  the first, which the leaf keeps;
+  cell, input net and non-default rule) stands at the mean place of each run but the first, which
+  the leaf keeps. A moved leaf and each copy take the placement group of most of their registers
+  (none for the shared registers), and the leaf's dummy loads move with it: clock tree synthesis
+  had put the leaves of the shared registers into region B's group at the region's edge, 22 to
+  80 um from their registers, and until run r18 legalization put each moved leaf back on its old
+  site inside the fence;
 - takes placement estimates for the nets that have no extracted wires (the renewed clock nets now,
   and each net that repair adds or changes as it makes it) and keeps sign-off's parasitics for
   every other net. Until run r16 those nets carried no wire at all in repair's view: the re-placed
@@ -735,14 +748,22 @@ arrivals. It then:
   r18, and the next legalization undid it;
 - saves the repaired database (``5_eco_repaired.odb``) before routing, so that the logic checks
   can run on its netlist while the route runs;
-- removes the wires of every signal and clock net whose pins changed or moved, and routes them
-  again by incremental global and detailed routing. A detailed route that stops with DRT-1231 (a
-  pin without an access point) has the nets of that pin's cell unrouted as well and runs again;
-- fills the rows and connects the supplies. The flow's finish stage then writes the final report,
-  the netlist and the GDS.
+- removes the wires of every signal and clock net whose pins changed or moved, runs the router's
+  pin access and the global route with the flow's settings, as the flow's own global route stage
+  does, and saves the database with the new guides (``5_eco_groute.odb``). Until run r19 an
+  incremental global route ran through repair, and setup repair stopped at its first move with
+  GRT-0703 in three of five starts;
+- routes it in detail in a process of its own. A detailed route that stops with DRT-1231 (a pin
+  without an access point) has the nets of that pin's cell unrouted as well, saves the database
+  and starts again in a new process, at most three times. In run r18 the route started again in
+  the same process, on the router's design from the stopped start, and stalled at 1,775 markers;
+  in the two areas that held 560 of them, the router's own check (``check_drc``) found on the
+  database that it wrote no more markers than on the routed base;
+- fills the rows and connects the supplies. The flow's finish stage then writes the final report
+  and the netlist, and for the second pass the GDS.
 
-The stage is kept by a stamp of its scripts, its settings and the base variant's routed results
-(``scripts/eco_stamp.py``), so that ``make signoff`` resumed on a kept build folder does not
+Each pass is kept by a stamp of its scripts, its settings and the routed results that it starts
+from (``scripts/eco_stamp.py``), so that ``make signoff`` resumed on a kept build folder does not
 repeat it.
 
 In run r13 the tree builder's subtree below B's issue record gate had its root buffer 77 um from

@@ -103,8 +103,13 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
+# Repair estimates the nets that it changes at their cells' places; the
+# global route is made once repair has ended (below). Until run r19 an
+# incremental global route ran from here on, and setup repair stopped at
+# its first move with GRT-0703 ("No segment was found in the routing that
+# connects to the pin position") in three of five starts, twice after a
+# legalization and once at the start.
 remove_fillers
-global_route -start_incremental
 
 # Repair takes the cells that every flow stage takes (DONT_USE_CELLS).
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -405,7 +410,7 @@ unset_path_exceptions -to $reserve_pins
 write_db $out_dir/5_eco_repaired.odb
 
 # ----------------------------------------------------------------------------
-# Incremental routing
+# Global routing
 # ----------------------------------------------------------------------------
 
 set touched 0
@@ -423,7 +428,16 @@ foreach net [$block getNets] {
 }
 utl::info FLW 982 "$touched nets changed by repair lose their wires."
 
-global_route -end_incremental
+# As in the flow's own global route stage: the router's pin access, then
+# the global route with the flow's settings, which gives every net its
+# guides. The nets that kept their wires keep them in the detailed route.
+set access_args {}
+if {[env_var_exists_and_non_empty dbProcessNode]} {
+  lappend access_args -db_process_node $::env(dbProcessNode)
+}
+pin_access {*}$access_args
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion_$::env(ECO_VARIANT).rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # The detailed route runs in processes of its own (flow/route_eco_drt.tcl,
 # make route-eco), which read this database with its global route guides.
