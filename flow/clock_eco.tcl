@@ -267,10 +267,14 @@ set ::clock_eco_split_slew_ps 45.0
 # stand outside both regions. Clock tree synthesis put the leaves of the
 # shared registers 60 to 79, whose registers stand in the west strip at
 # y 120 to 146 um, into region B's group at the region's north-west edge
-# (y 68 to 75 um). Until run r18 the leaf kept that group, and legalization,
+# (y 68 to 75 um). In run r18 the leaf kept that group, and legalization,
 # which keeps a grouped cell inside its fence, put each moved leaf back on
 # its old site: the leaves stood where they were, and the clock pins below
-# them kept up to 112 ps at TT (u_compare/compare_count[17]). The dummy
+# them kept up to 112 ps at TT (u_compare/compare_count[17]). In run r19 the
+# leaves left the group, but the region hook (flow/regions.tcl) put them
+# back into it at the next legalization, since their input buffer stands in
+# region B (119 ps at the same pin); a leaf or dummy load left without a
+# group is therefore listed in ::group_exempt, which the hook skips. The dummy
 # loads (clkload*, inverters that clock tree synthesis hung on a leaf to
 # balance its delay) move to the leaf's new place, so that their load stays
 # on the leaf without the wire back to the old place.
@@ -295,6 +299,11 @@ proc ::clock_eco_regroup {inst loads} {
   if {$best ne "" && ($old eq "NULL" || [$old getName] ne $best)} {
     [[ord::get_db_block] findGroup $best] addInst $inst
   }
+  # The region hook (flow/regions.tcl) would put a leaf without a group
+  # back into the group of its input's buffer at the next legalization.
+  if {$best eq ""} {
+    dict set ::group_exempt [$inst getName] 1
+  }
 }
 
 # Moves the dummy loads of a leaf net to the leaf's place and gives them the
@@ -315,6 +324,9 @@ proc ::clock_eco_move_dummies {inst} {
     }
     if {$group ne "NULL" && $old ne $group} {
       $group addInst $load
+    }
+    if {$group eq "NULL"} {
+      dict set ::group_exempt [$load getName] 1
     }
     lappend moved [$load getName]
   }

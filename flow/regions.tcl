@@ -68,6 +68,16 @@ proc ::join_group {group inst} {
   ::move_into $inst [::region_boxes $group]
 }
 
+# Cells that join no group here, by name: the routed repair's clock step
+# (flow/clock_eco.tcl) lists the leaf buffers and dummy loads that it moves
+# out of a region to their shared registers. Without it, a moved leaf whose
+# input comes from a buffer in region B joined region B again at the next
+# legalization and went back to its old site (runs r18 and r19). Every flow
+# stage leaves it empty.
+if {![info exists ::group_exempt]} {
+  set ::group_exempt [dict create]
+}
+
 proc ::join_scheduler_groups {} {
   set block [ord::get_db_block]
 
@@ -81,6 +91,9 @@ proc ::join_scheduler_groups {} {
       continue
     }
     set name [$inst getName]
+    if {[dict exists $::group_exempt $name]} {
+      continue
+    }
     if {[regexp {^u_sched_a[/.]} $name]} {
       ::join_group $group_a $inst
       incr joined
