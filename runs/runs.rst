@@ -65,6 +65,8 @@ p14  f828647     20          CI (24)    n/a       n/a      n/a     n/a       n/a
 p15  f828647     20          CI (25)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 r17  f828647     20          final (26) -85.9     -20986   n/a     n/a       0     n/a     n/a
 r18  f828647     20          repair(27) n/a       n/a      n/a     n/a       1776  n/a     n/a
+p16  f828647     20          CI (28)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r19  f828647     20          repair(29) -55.0     -9370    +2.5    0         0     81,150  n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -163,6 +165,15 @@ incremental route stopped twice with DRT-1231 and stalled at 1,776 violations fr
 pass after the second restart; the DRC column is the router's count, not sign-off's
 (runs/r18_closure.rst).
 
+(28) Run p16: the test command on a clean checkout of commit 25df6aa, 21.4 minutes beside r19's
+repair, pass (runs/p16_ci.rst).
+
+(29) Run r19: the routed repair's second pass (commit 93dc31d) on r18's routed result, in a full
+sign-off (SIGNOFF FAIL: rebuilt; open: slack, clocks, electrical, record). Detailed routing ran
+to no violation after pass 8 in 2 h 29 min; DRC passes in sign-off (on the tool's sample of 45
+of 224 windows). Cells are sign-off's synthesized count; the overflow is the
+changed nets' global route (runs/r19_closure.rst).
+
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
 p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
@@ -176,5 +187,7 @@ checkout of commit d9371c1, with run p9 on 5089a68), e1_eco_trial.rst (the revis
 copy of r13's global-route database) r14_closure.rst (the first routed repair of r13), p12_ci.rst (the test command on a clean
 checkout of commit 751b30e, with run p11 on 510ad47), r16_closure.rst (the second routed repair
 of r13, with run r15) p13_ci.rst (the test command on a clean checkout of commit 8ae68ad), p14_ci.rst and p15_ci.rst (the same on
-commits 20ebe53 and 8807c38) r17_signoff.rst (``make signoff`` from a clean checkout on a new machine) and r18_closure.rst
-(the routed repair with split clock leaves on r17's kept base).
+commits 20ebe53 and 8807c38) r17_signoff.rst (``make signoff`` from a clean checkout on a new machine), r18_closure.rst
+(the routed repair with split clock leaves on r17's kept base), p16_ci.rst (the test command on
+commit 25df6aa) and r19_closure.rst (the second repair pass on r18's result, with its full
+sign-off).

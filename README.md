@@ -28,23 +28,27 @@ stay open (runs/r14_closure.rst, signoff/pending). Run r16, the same stage with 
 dont-use list, the leaf moves and the read eligibility reserve (commit 154a25f), routed clean but
 is SIGNOFF FAIL: the gate-level simulation of its final netlist stops at the SRAM model's
 same-row assertion, hold misses by 13.9 ps at FF and clock-pin slew got worse, while setup
-(-103.1 ps) and slew (105 pins) improved (runs/r16_closure.rst). r14 therefore stays the
-reference, and no run is signed off. The build folder with r13, r14 and r16 was lost with its
+(-103.1 ps) and slew (105 pins) improved (runs/r16_closure.rst). r14 therefore stayed the
+reference until r19, and no run is signed off. The build folder with r13, r14 and r16 was lost with its
 machine; the table's figures are those of the run records. Run r17 (`make signoff` from a clean
 checkout of 6410b65) repeated r13 on the new machine: the same placed database byte for byte, the
 same violations after each detailed-routing pass and the same final setup figures. Run r18 is
 the routed repair on r17's kept base with split clock leaves (runs/r18_closure.rst); its
-incremental route ended with 1,775 markers, and its partial sign-off is in the Status below. Run p15 is the test command on a
-clean checkout of commit 8807c38 (31.4 minutes beside a detailed route, pass; runs/p15_ci.rst);
-later commits change only route_eco.tcl and clock_eco.tcl, which the test command does not run,
-and documents.
+incremental route ended with 1,775 markers. Run r19 is the repair's second pass (commit 93dc31d)
+on r18's routed result (variant closure2): routed to no violation, and its full `signoff run` is
+SIGNOFF FAIL with 25 checks passing (DRC, LVS, routing, hold, port skew and gate-level simulation
+among them), `rebuilt` failing on the committed abstract of r13, and setup, slew and clock-pin
+slew open (runs/r19_closure.rst). r19 is now the reference in signoff/pending; its start
+database had a one-off rename of 12 names, so make does not rebuild it as it stands. Run p16 is
+the test command on a clean checkout of commit 25df6aa (21.4 minutes, pass; runs/p16_ci.rst),
+and run p17 the same on commit 6d23cd8 (see Status).
 Every figure through the SRAMs rests on their typical-only Liberty view with a 10% derate, and
 is an estimate.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | sign-off -142.7 ps after the routed repair, 345 of 20,102 endpoints (TNS -10.54 ns), through an HB1xp67 that the repair inserted; r13 before it: -85.9 ps, 775 endpoints | run r14; open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off +1.6 ps at FF after the routed repair (r13: -2.4 ps); 3,196 hold buffers after the tree, 1,068 of them on scan inputs (r7: 7,590, 5,929) | run r14 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | sign-off -55.0 ps after the second repair pass, 428 of 20,102 endpoints (TNS -9.37 ns), B's pick grant into the bank state logic (r18: -114.5 ps; r14: -142.7 ps; r13 before repair: -85.9 ps) | run r19; open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off +2.5 ps after the second repair pass (r18: -10.4 ps; r14: +1.6 ps); 3,196 hold buffers after the tree, 1,068 of them on scan inputs (r7: 7,590, 5,929) | runs r19, r14 |
 | Eligibility reserve for the ECO | 40 ps, from the routed database | +71.2 ps (A) and +17.3 ps (B) on r14's extracted wires with the sign-off constraints (r13: +22.4 and +20.0 ps); the cap's term takes about 40 ps (run e1) | runs r14, e1; open |
 | Row-hit throughput per sub-channel | 28.8 GB/s | 28.803 GB/s (A and B); revision 2 at L = 63: 28.803 GB/s | bench runs workload and cap_workload |
 | Placed cells | about 52,000; at most 104,000 | 78,844 placed with scan; 84,572 after the routed repair; 73,986 logic cells synthesized (sign-off's count, buffers aside) | runs r13, r14 |
@@ -54,16 +58,16 @@ is an estimate.
 | Region channel | at least 4 um, shared logic only | 5.40 um, no scheduler cell in it | run p8, check_floorplan.py |
 | Layers | M1 to M7 | M2 to M7 signal, M7 top supply | flow/config.mk |
 | Global routing | no overflow | 0 overflowing edges after 9 extra iterations, 46.8% of resources (r11: 0 after 29; r12: 643 edges left) | runs r13, r11, r12 |
-| Detailed routing | no violation | 0 after pass 11 (44,460 after pass 0), 771,422 um of wire; after the routed repair 0 after pass 10 (10,237 after pass 0), 771,851 um; sign-off's routing check passes | runs r13, r14 |
-| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; port skew 44.4 ps against 55.6 ps after the routed repair re-placed B's issue record subtree (r13: 61.7 ps) | run r14 |
+| Detailed routing | no violation | 0 after pass 11 (44,460 after pass 0), 771,422 um of wire; after the second repair pass 0 after pass 8 (7,122 after pass 0, 413 nets changed), 775,923 um; sign-off's routing check passes | runs r13, r19 |
+| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; port skew 48.3 ps against 55.6 ps at SS after the second repair pass (r14: 44.4 ps; r13: 61.7 ps) | runs r19, r14 |
 | Fault detection | within 6 cycles of B's command | at most 1 cycle, 339 faults, none missed; revision 2: 368 faults with 29 in the cap's registers, none missed, 2 of the 29 latent | make fault-inject, make rev2-fault |
-| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops; shift simulation passes on r14's final netlist (9,645 flops, 830 shift cycles) | run r14, own checks |
+| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops; shift simulation passes on r19's final netlist (9,645 flops, 830 shift cycles) | run r19, own checks |
 | No unknown control output after reset | none | none from core cycle 6, both revisions | scripts/four_state_sim.py |
-| Logic checks | structure, crossings, equivalence, RTL | pass on r14's routed netlist; gate-level simulation passes (24 of 24) | run r14, sign-off |
-| IR drop | 2% per rail at 1.5 mW per SRAM | 1.34% VDD, 0.95% VSS | run r14, sign-off |
-| DRC and LVS | clean | no marker beyond a stock block's (33,673 in the stock rules); no short or open | run r14, sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew over 0.32 ns on 138 pins at SS (worst 0.69 ns behind an HB1xp67 wire buffer); clock-pin slew up to 115.2 ps against 60 ps at TT on 88 pins below leaf buffers far from their registers | run r14; open |
-| Power on the workload | for information | 95.3 mW at TT, 77.7 mW of it in the SRAMs | run r14, sign-off |
+| Logic checks | structure, crossings, equivalence, RTL | pass on r19's routed netlist; gate-level simulation passes (24 of 24) | run r19, sign-off |
+| IR drop | 2% per rail at 1.5 mW per SRAM | 1.34% VDD, 0.95% VSS | run r19, sign-off |
+| DRC and LVS | clean | no marker beyond a stock block's (34,009 in the stock rules, on the tool's sample of 45 of 224 windows); no short, 0 of 84,881 nets open | run r19, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew over 0.32 ns on 39 pins at SS (worst 0.41 ns at two scan enable buffers' inputs); clock-pin slew up to 119.2 ps against 60 ps at TT on 60 pins below the shared registers' leaves, which the region hook put back into region B | run r19; open |
+| Power on the workload | for information | 95.3 mW at TT (r14: 77.7 mW of it in the SRAMs) | runs r19, r14, sign-off |
 | Line and branch coverage | 90% | 99.5% lines, 98.9% branches; revision 2: 99.5%, 99.0% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; revision 2: 28 of 30, 20 of 20 | signoff mutants |
 
@@ -91,31 +95,26 @@ patched copy (`make rev2-bench`, `make rev2-fault`), which pass, with the run `c
 database (run e1: 72 flops and 8,853 gates added, 7,628 removed, 21 existing cells moved,
 sign-off's equivalence and frozen checks pass).
 
-Open: setup, slew and clock-pin slew on r14's routed wires (signoff/pending), and the
-gate-level simulation of r16's final netlist. Until r16 the repair stage gave the nets that it
-added or changed no wire at all; commit 20ebe53 gives them placement estimates, keeps sign-off's
-parasitics for every other net, estimates the changed nets again after legalization, and saves
-the repaired database before routing. After legalization the stage repairs slew and hold again
-in up to three rounds; setup repair in those rounds (commit 778e6c8) stopped with GRT-0703 in
-run r18 and was undone by the next legalization, so commit 085b161 takes it out again. The
-repaired netlists (r16's steps on the clock tree's database, r17's and r18's on the routed base)
-pass the gate-level simulation and equivalence, and so does r17's repaired netlist once filled,
-connected to the supplies and taken through the flow's finish stage, so r16's failure is not
-reproduced and not explained. `make signoff` from a clean checkout of commit 6410b65 on a new
-machine (run r17, runs/r17_signoff.rst) repeated r13 through detailed routing and reached the
-routed repair in 4 hours. The clock pins over the slew limit on the routed base hang below the
-shared registers' leaf buffers, which stand 22 to 80 um from their registers, and below three
-ring leaves whose registers spread over 87 to 123 um (runs/r17_signoff.rst, runs/r18_closure.rst);
-r18's clock step moves the first and splits the second (commit 01e4388). r18's repair ran
-through to routing on its third try (runs/r18_closure.rst); its incremental route stopped twice
-with DRT-1231, the second time after two whole passes, and ended after its 64th pass with 1,775
-markers, most of them supply-rail spacing of gated clock nets in two areas of the regions. Its
-final netlist passes the gate-level simulation (24 of 24), and a partial sign-off without GDS
-(build/signoff/r18) gives setup -114.5 ps on 614 endpoints (ring-to-B and pick paths, whose
-repaired nets read about 100 ps slower extracted than estimated), hold -10.4 ps on 4 record
-endpoints at FF, clock-pin slew over 60 ps on 115 pins, slew over 0.32 ns on 86 pins, while port
-skew (48.4 ps) and the routing check pass; DRC and LVS were not run. The new repair stage
-therefore has no clean routed result and no sign-off. The 40 ps eligibility reserve is not met on B's routed wires in r14
+Open: setup, slew and clock-pin slew on r19's routed wires, and the committed abstract, which
+is r13's (signoff/pending). The routed repair (`make route-eco`, specification 7.8) now runs in
+two passes, the second on the first one's extracted wires; it reads sign-off's SPEF files with
+the gated clocks' escaped names restored (`scripts/spef_escape.py`; until r18 those nets kept
+placement estimates and hold was misjudged by 8 ps), repairs without a global route (setup repair
+stopped with GRT-0703 in three of five starts inside the incremental global route), then gives
+the changed nets their guides by the router's pin access and a global route, and routes in detail
+in a process of its own per start (r18's restart in the same process stalled at 1,775 router
+markers that the router's own check did not find on the written database in the two areas
+checked). Run r19 ran that second pass on r18's routed result: setup -55.0 ps on 428 endpoints
+(B's pick grant into the bank state logic, estimated at +18.1 ps before routing), hold +2.5 ps,
+60 clock pins over 60 ps at TT and 39 slew pins over 0.32 ns at SS, with DRC, LVS and the routing
+check passing (runs/r19_closure.rst). The clock-pin misses hang below the shared registers'
+leaves, which the clock step moves to their registers but the region hook put back into region B
+at legalization (in r18 their group did the same); commit 6d23cd8 lists such cells as exempt
+from the hook, tried on one leaf and not yet in a routed run. `make route-eco` from the routed
+base with every change, and the sign-off after it, have not run; the two passes take about
+6 hours. The repaired netlists (r16's steps on the clock tree's database, r17's, r18's and r19's
+on routed databases) pass the gate-level simulation and equivalence; r16's gate-level failure
+is not reproduced and not explained. The 40 ps eligibility reserve is not met on B's routed wires in r14
 (+17.3 ps; r17's repair reached about +56 ps against the period on estimates), and revision 2's
 ECO has not run on a routed database, so revision 2 has no database, no views and no sign-off.
 The whole `make signoff`, about 7 hours for the base revision on this machine and 2.5 for revision
@@ -139,8 +138,11 @@ and the 12 older cap faults on `cap_hit_stream` still count a fault without effe
 pick, bank and eligibility paths, so global routing's slack overstates what routing keeps. The
 incremental detailed route of the routed repair starts with thousands of violations around the
 repaired nets (10,237 after its first pass in r14) and takes about two hours for 801 nets, most
-of it in passes over the whole block; it can stop with DRT-1231 on nets that repair did not
-touch, and the stage then clears those cells' nets and routes again. A read can wait without limit behind a write stream that keeps the write queue above its
+of it in passes over the whole block (r19: 2 h 29 min for 413 nets); it can stop with DRT-1231
+on nets that repair did not touch, and the stage then clears those cells' nets and routes again
+in a new process. Slew repair in the routed repair's rounds leaves the same two pins each round,
+so the rounds run three times without effect. `make signoff` skips the sign-off of the routed
+repair when `make route-eco` fails, and revision 2 when the repair's database is missing. A read can wait without limit behind a write stream that keeps the write queue above its
 low mark, in both revisions, which is left to the QoS policy. The placed cell count is 1.5 times
 the plan's estimate (doc/specification.rst, section 7.1).
 
@@ -165,7 +167,8 @@ signoff/pending; own checks use keys without a colon there.
 | `make synth`, `make floorplan`, `make place` | the flow stages, restartable from the stage that changed |
 | `make cts`, `make grt` | clock tree and global routing at SS and FF |
 | `make route`, `make final` | detailed routing, the final report, GDS and the routed picture; with ROUTE_LAST_PASS=N detailed routing stops after its pass N, counted from 0, violations left |
-| `make route-eco` | the routed repair of the base variant on sign-off's parasitics (ECO_SIGNOFF): far clock subtrees and leaves re-placed, slew, setup and hold repaired, changed nets routed again, then fill, final report and GDS as the variant closure; kept by its content stamp (`make route-eco-stamp`) |
+| `make route-eco` | the routed repair in two passes: the routed base on sign-off's parasitics (ECO_SIGNOFF) into closure_1, whose parasitics `signoff run --only parasitics` then extracts, and closure_1 on those into closure; each pass re-places far clock subtrees and leaves, repairs slew, setup and hold, routes the changed nets again (detailed route in a process of its own per start), fills and writes the final report, the second also the GDS; each kept by its content stamp (`make route-eco-stamp`) |
+| `make route-eco-pass FLOW_VARIANT=A ECO_VARIANT=B ECO_SIGNOFF=DIR` | one pass of the routed repair from variant A into variant B on the parasitics in DIR (run r19: closure_a into closure2) |
 | `make views`, `make abstract` | the hand-off views of a variant (GDS, netlist, LEF, SPEF, Liberty at SS, TT and FF, SDC of each mode) and the copy of its LEF and Liberty for committing |
 | `make flow-stamps`, `make flow-adopt` | what the next flow run keeps and reruns; stamps for an older build |
 | `make rev2`, `make rev2-bench`, `make rev2-fault` | revision 2's patched copy (eco/cap.patch, eco/tests.patch, eco/fault.patch), its function sign-off with the cap runs, and its fault injection |
@@ -179,7 +182,7 @@ signoff/pending; own checks use keys without a colon there.
 | `python3 scripts/four_state_sim.py` | the four-state reset check in Icarus |
 | `python3 scripts/scan_shift_sim.py --netlist N --chains C` | the shift simulation through every chain of a scan netlist and its chain list |
 | `CLOCK_SLEW_SIGNOFF=build/signoff/NAME openroad -no_splash -exit flow/clock_slew_report.tcl` | the register clock pins over 60 ps at TT in a sign-off run's folder, grouped by driver (counts fewer pins than sign-off: its SPEF reading does not find instances whose names hold an escaped slash, STA-1648, such as the buffers under B's issue record gate) |
-| `make route-eco-logic` | gate-level simulation and equivalence on the repaired netlist that `make route-eco` saves before its incremental route |
+| `make route-eco-logic` | gate-level simulation and equivalence on the repaired netlist that a pass saves before its route (ECO_VARIANT) |
 
 What each stage cost in runs r13 and r14 (15-core machine, 8 threads to global routing, 12 for
 detailed routing): synthesis 4.5 minutes, floorplan 1.5, placement with scan 15.5 (7.8 of them
