@@ -165,8 +165,11 @@ this run).
   it back on its old site in region B, and with the leaf listed as exempt it stayed at (4.16,
   143.10) um. Commit 6d23cd8 adds that list; no routed run has used it yet.
 - Electrical: slew over 0.32 ns on 39 pins at SS (r18: 86), worst 0.410 ns at the inputs of
-  ``scan_enable_buffer_245`` and ``246``; at FF 0.414 ns at ``u_ring/place6909/A``. Their causes
-  were not read.
+  ``scan_enable_buffer_245`` and ``246``; at FF 0.414 ns at ``u_ring/place6909/A``. By name
+  (``max_slew.rpt`` at SS): 22 scan enable buffers' inputs, 12 ring pins (ten gate inputs and two
+  placement buffers' inputs), two output buffers, and three pins in the comparator and B's issue
+  stage. The repair's own count before routing was 2; whether these pins lie on nets that the
+  pass changed and estimated was not read.
 - Rebuilt: the committed abstract is r13's views; r19's differ in 608 to 695 Liberty entries. It
   is made again from the closure that is signed off.
 - Record: setup slack, wire length (775,923 um), synthesized cells (81,150) and excepted

@@ -67,6 +67,7 @@ r17  f828647     20          final (26) -85.9     -20986   n/a     n/a       0  
 r18  f828647     20          repair(27) n/a       n/a      n/a     n/a       1776  n/a     n/a
 p16  f828647     20          CI (28)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 r19  f828647     20          repair(29) -55.0     -9370    +2.5    0         0     81,150  n/a
+p18  f828647     20          CI (30)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -174,6 +175,9 @@ to no violation after pass 8 in 2 h 29 min; DRC passes in sign-off (on the tool'
 of 224 windows). Cells are sign-off's synthesized count; the overflow is the
 changed nets' global route (runs/r19_closure.rst).
 
+(30) Run p18: the test command on a clean checkout of commit 077c3c0, 23.3 minutes, pass; its
+placement is byte-identical to r13's (runs/p18_ci.rst).
+
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
 p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
@@ -189,5 +193,5 @@ checkout of commit 751b30e, with run p11 on 510ad47), r16_closure.rst (the secon
 of r13, with run r15) p13_ci.rst (the test command on a clean checkout of commit 8ae68ad), p14_ci.rst and p15_ci.rst (the same on
 commits 20ebe53 and 8807c38) r17_signoff.rst (``make signoff`` from a clean checkout on a new machine), r18_closure.rst
 (the routed repair with split clock leaves on r17's kept base), p16_ci.rst (the test command on
-commit 25df6aa) and r19_closure.rst (the second repair pass on r18's result, with its full
-sign-off).
+commit 25df6aa) r19_closure.rst (the second repair pass on r18's result, with its full sign-off)
+and p18_ci.rst (the test command on commit 077c3c0).

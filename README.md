@@ -41,7 +41,8 @@ among them), `rebuilt` failing on the committed abstract of r13, and setup, slew
 slew open (runs/r19_closure.rst). r19 is now the reference in signoff/pending; its start
 database had a one-off rename of 12 names, so make does not rebuild it as it stands. Run p16 is
 the test command on a clean checkout of commit 25df6aa (21.4 minutes, pass; runs/p16_ci.rst),
-and run p17 the same on commit 6d23cd8 (see Status).
+and run p18 the same on commit 077c3c0 (23.3 minutes, pass; runs/p18_ci.rst); later commits
+change only documents.
 Every figure through the SRAMs rests on their typical-only Liberty view with a 10% derate, and
 is an estimate.
 
