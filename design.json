@@ -72,7 +72,8 @@
       "+test=ring_reset",
       "+test=reset_edges",
       "+test=selftest",
-      "+test=params"
+      "+test=params",
+      "+test=log_read"
     ]
   },
   "spec": "doc/specification.rst",

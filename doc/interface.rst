@@ -324,10 +324,14 @@ Field  Name              Offset  Width  Reset       Access      Meaning
 =====  ================  ======  =====  ==========  ==========  ===========================================
 
 An update captures the causes of the first logged error, its compare cycle and ``log_valid`` into
-the read-only fields, or zeros when nothing is logged. ``log_clear`` clears the log at its apply,
-after the update has captured it, so a read and a clear can be done with one update. A fault that
-arrives between that update edge and its apply is cleared unread, and with ``fault_clear`` set in
-the same update the pair is cleared as well. ``fault_clear`` and ``log_clear`` are therefore meant
+the read-only fields, or zeros when nothing is logged. The capture is the log as it stood at the
+end of a core cycle that ended more than two and at most seven ring cycles before the update edge,
+and always one state of the log (specification, section 5.5). A read must therefore follow the rise
+of the fault pair by at least seven ring cycles, and a read within seven ring cycles after a clear
+or a core reset can return the whole previous log. ``log_clear`` clears the log at its apply, after
+the update has captured it, so a read and a clear can be done with one update. A fault logged in
+the seven ring cycles before that update edge or between the edge and its apply can be cleared
+unread, and with ``fault_clear`` set in the same update the pair is cleared as well. ``fault_clear`` and ``log_clear`` are therefore meant
 for boot and for recovery after a reported fault.
 
 The parameters occupy the first 154 bits in the order of section 4 of the specification, which gives

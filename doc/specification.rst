@@ -90,8 +90,9 @@ reset, with the ring's reset values. At power-up both resets must be held low to
 least four ring cycles, so that the ring's request register is defined before the core samples
 it.
 
-Synchronizer flip-flops (``sync_2ff``) and the data delay registers of ``skew_delay`` and of the
-comparator have no reset. Every other register is reset.
+Synchronizer flip-flops (``sync_2ff``), the data delay registers of ``skew_delay`` and of the
+comparator, and the log copy's request, held copy and snapshot (section 5.5) have no reset. Every
+other register is reset.
 
 3 Scheduler
 ===========
@@ -449,8 +450,8 @@ at bit 201, so the first bit shifted out is field 0's least significant bit. At 
 
 - ``ring_shift`` 1: every bit moves one place toward bit 0, and bit 201 takes ``ring_in``;
 - ``ring_shift`` 0 and ``ring_update`` 1: every read-write field's update stage takes its shift
-  stage, every read-only field's shift stage takes the log (zeros unless the synchronized log
-  valid is 1), and an apply is requested.
+  stage, every read-only field's shift stage takes the ring's copy of the log (section 5.5), and an apply
+  is requested.
 
 ``ring_shift`` and ``ring_update`` are ignored while ``ring_ready`` is 0. The field order is:
 
@@ -501,8 +502,21 @@ causes of that cycle, the 32-bit compare-cycle count and ``log_valid`` are captu
 the number of enabled compare cycles since core reset, so it is 0 in B's first cycle out of reset.
 A ``log_clear`` apply clears the log at the end of cycle P, and a cause present in compare cycle P
 is captured after the clear. A refresh-timer disagreement is logged (cause 3) but does not set the
-fault pair, and it is logged whether or not the comparison is enabled. The ring captures them only while its synchronized copy of
-``log_valid`` is 1, so the data is stable when read.
+fault pair, and it is logged whether or not the comparison is enabled.
+
+The log reaches the ring by a two-phase handshake in ``reg_ring``. The core side holds a copy of
+``log_valid``, the causes and the count, and loads it from the log only in a cycle in which its
+request equals the synchronized acknowledge, toggling the request at the same edge. The ring takes
+the held copy into its snapshot at the first edge at which the synchronized request differs from
+its acknowledge, and sets the acknowledge to the synchronized request. The held copy is therefore
+stable whenever the ring takes it, and an update takes the snapshot, or the held copy itself at an
+edge at which the ring takes it. Every capture is one state of the log, as it stood at the end of a
+core cycle that ended more than two and at most seven ring cycles before the update edge (at most
+five when no synchronizer's first stage resolves late). A read soon after a clear or a core reset
+can therefore return the whole previous log, and a read soon after an error the empty log. Core
+reset does not act on the handshake, and the ring takes nothing while ``ring_ready`` is 0. While the
+core logic is in reset and the synchronized ``ring_ready`` is 0, the held copy follows the log, so
+it is defined by the power-up reset of section 2.3.
 
 6 Ports
 =======

@@ -36,8 +36,13 @@ class Ring:
         self.reload_sync2 = 0
         self.ack_sync1 = 0
         self.ack_sync2 = 0
-        self.log_sync1 = 0
-        self.log_sync2 = 0
+        self.log_request_sync1 = 0
+        self.log_request_sync2 = 0
+
+        # The log copy is a data register without reset; the model starts it
+        # at 0 where the RTL starts it unknown.
+        self.log_snapshot = 0
+        self.log_acknowledge = 0
 
         self.reset()
 
@@ -49,12 +54,23 @@ class Ring:
         self.pending = 0
         self.reload_prev = 0
 
-    def edge(self, rst_n, shift, update, bit_in, reload, ack, log_valid, log_cause, log_cycle):
+    def edge(self, rst_n, shift, update, bit_in, reload, ack, log_request, log_held):
         delay = self.delay
         ready = self.ready
         reload_sync2 = self.reload_sync2
         ack_sync2 = self.ack_sync2
-        log_sync2 = self.log_sync2
+
+        # Log copy: taken from the core's held copy at the first edge at which
+        # the synchronized request differs from the acknowledge, and only
+        # while ring_ready is 1. An update at that edge reads the held copy.
+        log_take = ready == 1 and self.log_request_sync2 != self.log_acknowledge
+        log_copy = log_held if log_take else self.log_snapshot
+        if log_take:
+            self.log_snapshot = log_held
+        if delay == 0:
+            self.log_acknowledge = 0
+        elif delay == 1:
+            self.log_acknowledge = self.log_request_sync2
 
         if delay == 0:
             self.reset()
@@ -69,10 +85,7 @@ class Ring:
                     updated = True
                     self.update_params = self.shift & self.update_mask
                     self.update_control = self.shift >> CONTROL_LSB & CONTROL_MASK
-                    log = 0
-                    if log_sync2:
-                        log = 1 | log_cause << 1 | log_cycle << 7
-                    self.shift = (self.shift & ~LOG_MASK) | log << LOG_LSB
+                    self.shift = (self.shift & ~LOG_MASK) | log_copy << LOG_LSB
 
             # Apply request, raised at the update edge itself
             # The reload edge is taken from a register behind the second
@@ -94,8 +107,8 @@ class Ring:
         self.reload_sync1 = reload
         self.ack_sync2 = self.ack_sync1
         self.ack_sync1 = ack
-        self.log_sync2 = self.log_sync1
-        self.log_sync1 = log_valid
+        self.log_request_sync2 = self.log_request_sync1
+        self.log_request_sync1 = log_request
 
         # ring_ready follows s alone, so it rises one edge before the first
         # functional edge.

@@ -58,6 +58,15 @@ class SchedPairModel:
         self.throttle_sync2 = 0
         self.request_sync1 = 0
         self.request_sync2 = 0
+
+        # Log copy toward the ring, core side: request, held copy and the
+        # synchronizers of the ring's acknowledge and ring_ready, none reset
+        self.log_request = 0
+        self.log_held = 0
+        self.log_acknowledge_sync1 = 0
+        self.log_acknowledge_sync2 = 0
+        self.ring_ready_sync1 = 0
+        self.ring_ready_sync2 = 0
         self.skew1 = None
         self.skew2 = None
         self.record_delay1 = None
@@ -141,7 +150,7 @@ class SchedPairModel:
             raise RuntimeError("no ring inputs for the ring edge in cycle %d" % self.cycle)
         self.ring_inputs = None
         self.ring.edge(inputs["rst_n"], inputs["shift"], inputs["update"], inputs["in_"],
-                       self.reload, self.ack, self.log_valid, self.log_cause, self.log_cycle)
+                       self.reload, self.ack, self.log_request, self.log_held)
 
     # ------------------------------------------------------------------------
     # Core edge at the end of the current cycle
@@ -158,6 +167,12 @@ class SchedPairModel:
 
         # Ingress transfer and flow control
         accepted = 1 if inputs["valid"] and self.req_ready == 1 else 0
+
+        # Log copy toward the ring, from this cycle's log. While the core is
+        # in reset and the ring not ready, the held copy follows the log.
+        log_load = (self.log_request == self.log_acknowledge_sync2
+                    or delay == 0 and self.ring_ready_sync2 == 0)
+        log_word = self.log_valid | self.log_cause << 1 | self.log_cycle << 7
         window = (self.transfers & 7).bit_count() + accepted
         # Out of reset means that the delay flop reads 1 in this cycle.
         sync2 = self.sync2
@@ -282,6 +297,13 @@ class SchedPairModel:
         self.throttle_sync1 = inputs["throttle"]
         self.request_sync2 = self.request_sync1
         self.request_sync1 = ring.request
+        if log_load:
+            self.log_held = log_word
+        self.log_request = 1 - self.log_acknowledge_sync2
+        self.log_acknowledge_sync2 = self.log_acknowledge_sync1
+        self.log_acknowledge_sync1 = ring.log_acknowledge
+        self.ring_ready_sync2 = self.ring_ready_sync1
+        self.ring_ready_sync1 = ring.ready if ring.ready is not None else 0
         self.delay = sync2
         self.sync2 = self.sync1
         self.sync1 = inputs["rst_n"]

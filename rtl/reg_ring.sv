@@ -42,8 +42,11 @@ module reg_ring
   logic                        log_clk;
   logic                        update_enable;
   logic                        update_clk;
-  logic                        log_valid_ring;
   logic [LOG_BITS-1:0]         log_capture;
+  logic [LOG_BITS-1:0]         log_snapshot;
+  logic                        log_request_ring;
+  logic                        log_acknowledge;
+  logic                        log_take;
 
   logic                        request;
   logic                        pending;
@@ -56,6 +59,12 @@ module reg_ring
   logic                        request_core;
   logic                        acknowledge;
   logic                        reload;
+
+  logic [LOG_BITS-1:0]         log_held;
+  logic                        log_request;
+  logic                        log_acknowledge_core;
+  logic                        ring_ready_core;
+  logic                        log_load;
 
   // Ready register
   always_ff @(posedge ring_clk) begin
@@ -84,18 +93,58 @@ module reg_ring
     end
   end
 
-  // Shift stages of read-only fields
+  // Log copy, core side
+  // A two-phase handshake carries the log to the ring. The held copy changes
+  // only when the core has seen the ring take the previous one (request equal
+  // to the synchronized acknowledge), together with a toggle of the request,
+  // so it is stable whenever the ring takes it. Core reset does not touch the
+  // handshake. While the core is in reset and ring_ready is 0 the held copy
+  // follows the log (zeros), which defines it at power-up; the ring takes
+  // nothing while ring_ready is 0.
   sync_2ff #(
-    .WIDTH (1)
-  ) u_log_valid_sync (
-    .clk (ring_clk),
-    .d   (log_valid),
-    .q   (log_valid_ring)
+    .WIDTH (2)
+  ) u_log_acknowledge_sync (
+    .clk (clk),
+    .d   ({ring_ready, log_acknowledge}),
+    .q   ({ring_ready_core, log_acknowledge_core})
   );
 
-  // The cause and cycle are stable while the synchronized valid is 1, so
-  // they cross without synchronizers.
-  assign log_capture = log_valid_ring ? {log_cycle, log_cause, 1'b1} : '0;
+  assign log_load = (log_request == log_acknowledge_core) | (rst & ~ring_ready_core);
+
+  always_ff @(posedge clk) begin
+    log_request <= ~log_acknowledge_core;
+    if (log_load) begin
+      log_held <= {log_cycle, log_cause, log_valid};
+    end
+  end
+
+  // Log copy, ring side
+  // The ring takes the held copy at the first edge at which the synchronized
+  // request differs from its acknowledge, and an update at that edge reads the
+  // held copy itself, so every capture is one state of the log.
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_log_request_sync (
+    .clk (ring_clk),
+    .d   (log_request),
+    .q   (log_request_ring)
+  );
+
+  assign log_take = ring_ready & (log_request_ring ^ log_acknowledge);
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      log_acknowledge <= 1'b0;
+    end else begin
+      log_acknowledge <= log_request_ring;
+    end
+    if (log_take) begin
+      log_snapshot <= log_held;
+    end
+  end
+
+  // Shift stages of read-only fields
+  assign log_capture = log_take ? log_held : log_snapshot;
   assign log_enable  = accept_shift | accept_update | ring_rst;
 
   clock_gate u_log_gate (

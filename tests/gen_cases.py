@@ -1390,6 +1390,79 @@ def upset_case(clean, scenario):
     return case
 
 
+def log_state(case):
+    model = case.model
+    return model.log_valid | model.log_cause << 1 | model.log_cycle << 7
+
+
+def log_field(word):
+    return word >> LOG_VALID_BIT & ((1 << (RING_BITS - LOG_VALID_BIT)) - 1)
+
+
+def log_error(case, bank):
+    # A request with two flipped bits is discarded and logged (cause 2)
+    case.offer(case.read(bank, 0x100 * bank).flipped(3, 77))
+    case.run_until(lambda: not case.pending(), 500, "uncorrectable beat")
+    case.run(150)
+    require(case.outputs[-1]["fault_flag"] == 1, case, "fault pair not raised")
+    state = log_state(case)
+    require(state & 1 and state >> 1 & 0x3F == CAUSE_REQUEST_UNCORRECTABLE, case,
+            "log %x after the uncorrectable beat" % state)
+    return state
+
+
+def log_read_at(case, what, logged, update_edge):
+    # The read must be one state of the log: the cleared log or the whole
+    # previous one, never log_valid 1 with other causes or cycle.
+    case.run_until(lambda: not case.ring_busy(), 6000, what)
+    log = log_field(case.readback(update_edge))
+    case.note("%s: log_valid %d cause %02x cycle %d (logged: cause %02x cycle %d)" % (
+        what, log & 1, log >> 1 & 0x3F, log >> 7, logged >> 1 & 0x3F, logged >> 7))
+    require(log in (0, logged), case, "%s is not one state of the log" % what)
+    return log
+
+
+def log_read(case):
+    case.start()
+
+    # Read at the first ring edge after a log_clear apply: the update that
+    # clears is followed by an update at the next ring edge and a shift-out.
+    logged = log_error(case, 6)
+    case.ring_write(ring_vector(control=FAULT_CLEAR | LOG_CLEAR))
+    case.ring_update()
+    case.ring_write(ring_vector(control=FAULT_CLEAR | LOG_CLEAR), update=False)
+    case.run_until(lambda: len(case.update_edges()) >= 2, 6000, "clear and read updates")
+    edges = case.update_edges()
+    require(edges[-1] == edges[-2] + 1, case, "the read update does not follow the clear")
+    log_read_at(case, "read after the clear", logged, edges[-1])
+    require(log_state(case) == 0, case, "log not cleared")
+
+    # Reads at the first and the second ring edge after the core logic enters
+    # reset, each with an error logged before the reset
+    for offset in (0, 1):
+        settle(case, 2000, "traffic before the error")
+        logged = log_error(case, 9 + offset)
+        updates = len(case.update_edges())
+        case.core_rst_n = 0
+        case.run_until(lambda: case.model.delay == 0, 10, "core logic in reset")
+        entered = case.cycle
+        case.ring_wait(offset)
+        case.ring_update()
+        case.ring_write(ring_vector(control=FAULT_CLEAR), update=False)
+        case.run(18 * (offset + 2))
+        edges = case.update_edges()
+        require(len(edges) == updates + 1, case, "no update during the reset")
+        first = -(-(entered - 9) // 18)
+        require(edges[-1] == first + offset, case, "update at ring edge %d, not %d" % (
+            edges[-1], first + offset))
+        case.core_rst_n = 1
+        case.run(6)
+        case.run_until(case.ready, 2000, "req_ready after reset")
+        log_read_at(case, "read at ring edge %d after the reset" % (offset + 1), logged,
+                    edges[-1])
+    case.finish()
+
+
 SCENARIOS = [
     ("workload", workload),
     ("random", random_run),
@@ -1403,6 +1476,7 @@ SCENARIOS = [
     ("reset_edges", reset_edges),
     ("selftest", selftest),
     ("params", params),
+    ("log_read", log_read),
 ]
 
 
