@@ -95,11 +95,12 @@ M3   A core reset clears the RAA counters while      medium    The init precharg
      the DRAM keeps its counts, so after a few                 raammt, so RFMab commands follow until each    ``core_reset``
      resets between refreshes an ACT reaches the               count is below raaimt (section 3.9).
      DRAM at RAAMMT.
-M4   A ring update lands in the first ring cycle     medium    The ring master must give no update and no     none committed: seen in the
-     after ``core_rst_n`` rises. The reload                    ring reset in that ring cycle (section 5.4,    reference model at release
-     apply's cycle P follows the reset release,                sched_pair Interface, section 8.7). The base   offsets 5 and 6 of 18 ring
-     not a ring edge, so A loads the old value and             RTL is frozen, so the rule is the fix.         phases
-     B the new one, and the fault pair rises.
+M4   A ring update lands in the first ring cycle     medium    The ring master must give no update edge, and  none committed: seen in the
+     after ``core_rst_n`` rises. The reload                    no ring edge at which the ring logic enters    reference model at release
+     apply's cycle P follows the reset release,                reset, among the first two ring_clk edges      offsets 5 and 6 of 18 ring
+     not a ring edge, so A loads the old value and             after core_rst_n rises (section 5.4,           phases
+     B the new one, and the fault pair rises.                  sched_pair Interface, section 8.7). The base
+                                                               RTL is frozen, so the rule is the fix.
 V1   A stored payload bit flips between the          medium    The macro model inverts the stored bits that   ``random`` with its upset list
      allocation write and the column read. With                ``+upsets`` lists. The ``random`` run flips
      the flip term of word 1's correction in A                 every bit of every payload macro of both

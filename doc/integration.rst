@@ -140,8 +140,9 @@ the pin to the first synchronizer stage is bounded by one core period.
 ----------
 
 The block has two clocks, listed below (sched_pair Specification, section 2.1). They are
-asynchronous to each other, and every crossing is synchronized inside the block, so the top needs
-no relation between them. core_clk is also the DFI clock of both sub-channels.
+asynchronous to each other, and every crossing is synchronized inside the block. The ring_clk
+period must be at least eight core_clk periods. The phases of the two clocks need no relation.
+core_clk is also the DFI clock of both sub-channels.
 
 =========  ================  ==========  =========  ===========  ==========================
 Clock      Pin               Functional  Frequency  Scan shift   Uncertainty, setup / hold
@@ -150,6 +151,8 @@ core_clk   west, at channel  1.111 ns    900 MHz    10 ns        35 / 8 ps (func
                                                                  100 / 8 ps (shift)
 ring_clk   north, west end   20 ns       50 MHz     10 ns        100 / 8 ps
 =========  ================  ==========  =========  ===========  ==========================
+
+ring_clk may stop between ring operations. The reload after a core reset waits until it runs.
 
 5.2 Modes
 ---------
@@ -204,7 +207,10 @@ which run r7's record does not give and the Liberty views will carry.
 
 Each clock domain has its own active-low reset input. Both inputs are asynchronous, and each is
 synchronized inside the block by two flip-flops and a delay flip-flop (sched_pair Specification,
-section 2.3). What each reset does alone is listed below.
+section 2.3). Each reset acts at edges of its own clock, which must run while the reset is held.
+The outputs take their reset values within four edges after the input falls, and B's outputs
+(``dfi_b_*`` and ``issue_*``) within six. A reset must be held low for at least two cycles of its
+clock. What each reset does alone is listed below.
 
 ============  =========  =========================================  ============================
 Reset         Domain     Effect of this reset alone                 Port closed during the reset
@@ -239,6 +245,9 @@ The resets must be ordered as follows:
   Specification, section 2.3).
 - To start with programmed values, ``ring_rst_n`` is released first, the image is written and
   updated, and ``core_rst_n`` is released last (sched_pair Interface, section 8.9).
+- Once released, ``core_rst_n`` must stay high for at least two ring cycles before it falls again.
+  A shorter high time can lose the reload request, and ``req_ready`` then stays 0 (sched_pair
+  Specification, section 2.3).
 - The safety island reads the error log through the ring before it resets the core, because a core
   reset clears the log (sched_pair Specification, section 2.3).
 
@@ -299,10 +308,10 @@ second update. ``t_rddata_en`` and ``t_phy_wrlat`` are changed only while no col
 flight (sched_pair Interface, section 8.5).
 
 Field 24, the starvation limit (6 bits at offset 154), is reserved in the base revision. It has a
-shift stage only, reads back what was shifted in and has no effect on scheduling. The ECO revision,
-which is the second revision, gives it a meaning as the limit of the read starvation cap, beyond
-which the oldest read outranks row hits. The field keeps its place in both revisions, so the image
-stays 202 bits long. Its encoding will be specified with the ECO revision, which has not started.
+shift stage only, reads back what was shifted in and has no effect on scheduling. The field keeps
+its place in both revisions, so the image stays 202 bits long. Its use as the limit of the read
+starvation cap of revision 2 is specified in the sched_pair Specification, section 8, and the
+sched_pair Interface, section 7.3.
 
 9 Scan access
 =============

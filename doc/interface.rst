@@ -189,7 +189,10 @@ DFI ports are timed on ``core_clk``, which is the DFI clock of both sub-channels
 
 The block drives only the command, chip-select and data-enable signals of each sub-channel. The DFI
 data, status, update and training interfaces are not part of it. The write data of a WR must reach
-the PHY in time for the ``wrdata_en`` cycles of that WR.
+the PHY in time for the ``wrdata_en`` cycles of that WR. Sub-channel A's ``wrdata_en`` comes
+``t_phy_wrlat`` - 2 cycles after the issue event of its WR (section 5), so the fabric must deliver
+the data within that time, and ``t_phy_wrlat`` must be at least 2 more than the fabric's fetch
+latency.
 
 5 Issue sideband
 ================
@@ -464,11 +467,13 @@ recovers as follows:
 - Each scheduler waits ``t_rfc`` cycles, grants PREab and waits ``t_rp`` cycles.
 - ``req_ready`` then rises, and a beat offered in its first cycle at 1 is taken normally.
 
-The recovery needs ``ring_clk`` running and the ring out of reset. The ring master must give no
-update and must not reset the ring in the first ring cycle after ``core_rst_n`` rises, because the
-reload apply can then load A and B with different values, which raises the fault pair
-(specification, section 5.4). The exact cycles are given in sections 2.3 and 3.9 of the
-specification.
+The recovery needs ``ring_clk`` running and the ring out of reset. Once released, ``core_rst_n``
+must stay high for at least two ring cycles before it falls again. A shorter high time can lose
+the reload request, and ``req_ready`` then stays 0. The ring master must allow no update edge, and
+no ring edge at which the ring logic enters reset (one edge after ``ring_ready`` falls), among the
+first two ``ring_clk`` edges after ``core_rst_n`` rises, because the reload apply can then load A
+and B with different values, which raises the fault pair (specification, section 5.4). The exact
+cycles are given in sections 2.3 and 3.9 of the specification.
 
 8.8 Ring reset
 --------------

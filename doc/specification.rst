@@ -72,13 +72,19 @@ flip-flop. With ``s`` the output of the second synchronizer stage:
 A's core reset is the delay flip-flop's output. B's core reset is A's delayed by two cycles in
 ``skew_delay``, on both edges.
 
+Each reset acts at edges of its own clock, which must run while the reset is held. The outputs
+take their reset values within four edges after the input falls, and B's outputs (``dfi_b_*`` and
+``issue_*``) within six. A reset must be held low for at least two cycles of its clock.
+
 **Core reset alone.** The queues and every request in flight are lost. The schedulers assume that
 the DRAM may have open banks and a refresh in progress. After the reset ends the shared core logic
 holds a reload request to the ring domain (the request register resets to 1, section 5.4). The
 resulting apply pulse loads the parameter shadows of A, the refresh interval copies and, two
 cycles later, B. From the apply, each scheduler waits ``t_rfc`` cycles, grants a precharge-all,
-waits ``t_rp`` cycles and only then lets ``req_ready`` rise (section 3.9). The register ring keeps
-its contents. The error log and the fault pair are core-domain registers and are cleared, so the
+waits ``t_rp`` cycles and only then lets ``req_ready`` rise (section 3.9). Once released,
+``core_rst_n`` must stay high for at least two ring cycles before it falls again. A shorter high
+time can lose the reload request, and ``req_ready`` then stays 0. The register ring keeps its
+contents. The error log and the fault pair are core-domain registers and are cleared, so the
 safety island reads the log before it resets the core.
 
 **Ring reset alone.** The ring returns to its reset values. No apply pulse is generated, so the
@@ -492,7 +498,8 @@ The reload apply after a core reset is the one exception. Its request can be rai
 is still in reset and then stays high, so cycle P follows the release of the reset instead of a
 ring edge. An update or a ring reset at a ring edge inside cycles P to P+2 then loads A and B with
 different values, and the comparator flags the signature mismatch. The ring master must therefore
-give no update and must not reset the ring in the first ring cycle after ``core_rst_n`` rises.
+allow no update edge, and no ring edge at which the ring logic enters reset (one edge after
+``ring_ready`` falls), among the first two ``ring_clk`` edges after ``core_rst_n`` rises.
 
 5.5 Error log
 -------------
@@ -910,9 +917,11 @@ where T = max(s + L, P + 1, d + 1, r + t_rfc). Here ``L`` is the limit in use at
 cycle of the last apply before the grant (section 5.4), d the last cycle before the grant in which
 the write queue is in service, and r the last cycle before the grant in which a REFab or RFMab is
 granted. A term without such a cycle is left out, and the term P + 1 can be left out when that
-apply kept ``L``. Without applies, drains and refresh the oldest read is granted at most L + 73
-cycles after it became the oldest (136 cycles at ``L`` = 63), and its RD reaches the DFI four
-cycles later (section 3.11).
+apply kept ``L``. Each parameter in X takes its greatest value in use from cycle T - 63 to the
+grant, and t_rfc in r + t_rfc the value loaded by that REFab or RFMab, because timers loaded
+before an apply run out with their old values. Without applies, drains and refresh the oldest read
+is granted at most L + 73 cycles after it became the oldest (136 cycles at ``L`` = 63), and its RD
+reaches the DFI four cycles later (section 3.11).
 
 The bound follows from the pipeline. From cycle T on, the read is starved, the read queue is in
 service and no all-bank command is requested, since a later request would put a REFab or RFMab
@@ -1210,7 +1219,9 @@ Run                   What it must show
                       younger read's bit of ``oldest_read`` held at 1 from an empty queue on
                       lets B's cap engage while A's is off, B grants the younger read's ACT
                       and RD where A grants the older's, and only ``issue_tid`` differs.
-``cap_workload``      The refresh-free row-hit window of ``workload`` at ``L`` = 63 keeps one RD
-                      every two cycles (28.8 GB/s), and a row-miss stream at ``L`` of 1, 32 and
+``cap_workload``      The refresh-free window of ``workload``, with read row hits in three or
+                      more bank groups, keeps one RD every two cycles at ``L`` = 63 (28.8 GB/s).
+                      Writes are limited by t_ccd_l_wr to eight WR per t_ccd_l_wr cycles
+                      (25.6 GB/s at the reset values). A row-miss stream at ``L`` of 1, 32 and
                       63 prints its bandwidth and its longest oldest-read wait against the bound.
 ====================  ==========================================================================

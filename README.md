@@ -51,7 +51,7 @@ is an estimate.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | sign-off -55.0 ps after the second repair pass, 428 of 20,102 endpoints (TNS -9.37 ns), B's pick grant into the bank state logic (r18: -114.5 ps; r14: -142.7 ps; r13 before repair: -85.9 ps) | run r19; open |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off +2.5 ps after the second repair pass (r18: -10.4 ps; r14: +1.6 ps); 3,196 hold buffers after the tree, 1,068 of them on scan inputs (r7: 7,590, 5,929) | runs r19, r14 |
 | Eligibility reserve for the ECO | 40 ps, from the routed database | +71.2 ps (A) and +17.3 ps (B) on r14's extracted wires with the sign-off constraints (r13: +22.4 and +20.0 ps); the cap's term takes about 40 ps (run e1) | runs r14, e1; open |
-| Row-hit throughput per sub-channel | 28.8 GB/s | 28.803 GB/s (A and B); revision 2 at L = 63: 28.803 GB/s | bench runs workload and cap_workload |
+| Row-hit throughput per sub-channel | 28.8 GB/s for read row hits in three or more bank groups; writes are limited by t_ccd_l_wr to eight WR per t_ccd_l_wr cycles (25.6 GB/s at the reset values) | 28.803 GB/s (A and B); revision 2 at L = 63: 28.803 GB/s | bench runs workload and cap_workload |
 | Placed cells | about 52,000; at most 104,000 | 78,844 placed with scan; 84,572 after the routed repair; 73,986 logic cells synthesized (sign-off's count, buffers aside) | runs r13, r14 |
 | SLVT share | at most 25% | 18.0% of all cells placed | run p8, check_floorplan.py |
 | Outline | about 1.2:1, 54% start; die at most 21,000 um2 | 132.432 x 158.486 um die (20,988.6 um2), core 130.25 x 156.06 um (1.198), 55.8% start | run p8, check_floorplan.py |
@@ -131,8 +131,8 @@ stacks on M6 alone; r13 blocks that corridor. Global placement falls back on the
 some runs, because the timing-driven repair's buffers join no region inside the placer; with that
 repair reverted it converges but places 332 ps short (trial t7). Two mutants survive (a
 write-queue count bit that only a decrement below zero would set, and a refresh tick line into B
-that the 2-of-3 vote masks by design). A ring update in the first ring cycle after a core reset
-can load A and B differently; the ring master must avoid it (design review M4). The reference
+that the 2-of-3 vote masks by design). A ring update, or the ring logic entering reset, at either of the first two ring edges after a
+core reset can load A and B differently; the ring master must avoid it (design review M4). The reference
 model does not log the payload-uncorrectable cause. No mutant of the mutant run fell on the cap,
 and the 12 older cap faults on `cap_hit_stream` still count a fault without effect as a pass
 (the 17 of `cap_fault_inject` list it as latent). The extracted routed wires of r13 are 30 to 70 ps slower than global routing's estimate on the
