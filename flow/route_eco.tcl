@@ -389,12 +389,22 @@ proc ::estimate_changed_nets {} {
 # leave is read from the routed result.
 ::estimate_changed_nets
 ::eco_summary "placed (changed nets estimated)"
+# A round that leaves hold and the slew and capacitance counts as they were
+# ends the rounds: in run r19 slew repair left the same two pins each round,
+# and rounds 2 and 3 changed no figure.
+set last_state {}
 for {set round 1} {$round <= 3} {incr round} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {$hold >= 0 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  set state [list [format %.1f $hold] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  if {$hold >= 0 && [lindex $state 1] == 0 && [lindex $state 2] == 0} {
     break
   }
+  if {$state eq $last_state} {
+    utl::info FLW 996 "Round [expr {$round - 1}] left hold and the violation counts unchanged; the rounds end."
+    break
+  }
+  set last_state $state
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
   ::eco_summary "placed (round $round repaired)"

@@ -36,7 +36,7 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of sched_pair after reset")
     parser.add_argument("--rtl", default="rtl", help="folder that stands in for rtl/ (a copy under build/)")
     parser.add_argument("--build", default="build/four_state")
-    parser.add_argument("--cycles", type=int, default=2600)
+    parser.add_argument("--cycles", type=int, default=4000)
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
 
@@ -85,7 +85,8 @@ def main():
     if results[0] != "FOUR-STATE PASS":
         detail = unknowns[0] if unknowns else summary
         verdict(False, "%s; first: %s" % (results[0][len("FOUR-STATE FAIL "):], detail))
-    verdict(True, "no control output unknown from core cycle 6 and ring edge 4 to core cycle %d (%s)"
+    verdict(True, "no control output unknown from core cycle 6 and ring edge 4 to core cycle %d, "
+            "ring_out known through a read of the whole image at the first ready ring edge (%s)"
             % (arguments.cycles, summary.split(": ", 1)[-1]))
 
 

@@ -1423,15 +1423,48 @@ def log_read_at(case, what, logged, update_edge):
 
 
 def log_read(case):
-    case.start()
+    # Read at the first ring edge that takes an update after power-up: the
+    # ring's copy must already be the cleared log, not unknown.
+    case.core_rst_n = 0
+    case.ring_actions.extend([("reset", 0)] * 4)
+    case.ring_update()
+    case.ring_write(ring_vector(), update=False)
+    case.run(4 * 18)
+    case.core_rst_n = 1
+    case.run_until(lambda: len(case.update_edges()) >= 1, 200, "power-up read update")
+    case.note("power-up read: update at ring edge %d" % case.update_edges()[0])
+    log_read_at(case, "power-up read", 0, case.update_edges()[0])
+    case.run_until(case.ready, 2000, "req_ready after reset")
+    case.run_until(case.management_done, 4000, "RFMab after reset")
+    case.run(case.model.params_a()["t_rfc"] + 8)
+
+    # Read at an edge at which the ring takes a held copy that differs from
+    # its snapshot: the update reads the held copy.
+    case.offer(case.read(4, 0x400).flipped(3, 77))
+    ring = case.model.ring
+    case.run_until(lambda: case.cycle % 18 == 9 and ring.ready == 1
+                   and ring.log_request_sync2 != ring.log_acknowledge
+                   and case.model.log_held != ring.log_snapshot, 2000, "take of a new copy")
+    case.ring_update()
+    case.ring_write(ring_vector(), update=False)
+    case.run(18)
+    logged = case.model.ring.log_snapshot
+    require(logged & 1 and logged >> 1 & 0x3F == CAUSE_REQUEST_UNCORRECTABLE, case,
+            "copy %x taken at the read update" % logged)
+    read = log_read_at(case, "read at a take edge", logged, case.update_edges()[-1])
+    require(read == logged, case, "the read at the take edge does not return the new copy")
+    case.run(150)
+    require(case.outputs[-1]["fault_flag"] == 1, case, "fault pair not raised")
 
     # Read at the first ring edge after a log_clear apply: the update that
     # clears is followed by an update at the next ring edge and a shift-out.
     logged = log_error(case, 6)
+    updates = len(case.update_edges())
     case.ring_write(ring_vector(control=FAULT_CLEAR | LOG_CLEAR))
     case.ring_update()
     case.ring_write(ring_vector(control=FAULT_CLEAR | LOG_CLEAR), update=False)
-    case.run_until(lambda: len(case.update_edges()) >= 2, 6000, "clear and read updates")
+    case.run_until(lambda: len(case.update_edges()) >= updates + 2, 6000,
+                   "clear and read updates")
     edges = case.update_edges()
     require(edges[-1] == edges[-2] + 1, case, "the read update does not follow the clear")
     log_read_at(case, "read after the clear", logged, edges[-1])

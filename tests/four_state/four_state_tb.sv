@@ -10,6 +10,7 @@ module four_state_tb;
   localparam int     RESET_RINGS = 4;
   localparam int     BEATS       = 6;
   localparam int     SHOWN       = 10;
+  localparam int     RING_BITS   = 202;
 
   // With the resets low from time 0, A's core logic takes its reset at the fourth core edge
   // (two synchronizer stages and the delay flop) and B's two edges later, so core outputs are
@@ -164,7 +165,7 @@ module four_state_tb;
 
   initial begin
     if (!$value$plusargs("cycles=%d", cycles))
-      cycles = 2600;
+      cycles = 4000;
     #(PERIOD);
     forever begin
       core_clk = 1'b1;
@@ -185,10 +186,15 @@ module four_state_tb;
   end
 
   // ==========================================================================
-  // Ring side: reset for four ring cycles, then idle
+  // Ring side: reset for four ring cycles, then a read of the whole image
   // ==========================================================================
 
+  // The read's update comes at the first edge with ring_ready at 1, so the
+  // log bits that the shifts bring to ring_out are the ring's copy of the log
+  // as the power-up reset left it.
   longint ring_edges = 0;
+  int     ring_shifts = 0;
+  bit     ring_updated = 1'b0;
 
   always @(negedge ring_clk) begin
     ring_edges++;
@@ -196,6 +202,15 @@ module four_state_tb;
       judge_ring(ring_edges);
     if (ring_edges == RESET_RINGS)
       ring_rst_n = 1'b1;
+    ring_update = 1'b0;
+    ring_shift = 1'b0;
+    if (ring_ready === 1'b1 && !ring_updated) begin
+      ring_update = 1'b1;
+      ring_updated = 1'b1;
+    end else if (ring_updated && ring_shifts < RING_BITS) begin
+      ring_shift = 1'b1;
+      ring_shifts++;
+    end
   end
 
   // ==========================================================================
@@ -238,6 +253,8 @@ module four_state_tb;
              core_edges, ring_edges, offered, issued, fault_flag, fault_flag_n);
     if (unknowns != 0)
       $display("FOUR-STATE FAIL %0d unknown output samples", unknowns);
+    else if (ring_shifts != RING_BITS)
+      $display("FOUR-STATE FAIL the ring read did not complete (%0d shifts)", ring_shifts);
     else if (!ready_seen || offered != BEATS || issued != BEATS)
       $display("FOUR-STATE FAIL the requests did not complete");
     else if (fault_flag !== 1'b0 || fault_flag_n !== 1'b1)
