@@ -72,8 +72,7 @@
       "+test=ring_reset",
       "+test=reset_edges",
       "+test=selftest",
-      "+test=params",
-      "+test=log_read"
+      "+test=params"
     ]
   },
   "spec": "doc/specification.rst",

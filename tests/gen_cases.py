@@ -1000,7 +1000,7 @@ def refresh(case):
 
 
 def ecc(case):
-    case.start()
+    log_power_up(case)
 
     # Single-bit errors in data, check and parity bits
     positions = [0, 1, 2, 3, 4, 5, 64, 127, 128, 129, 133, 136] + \
@@ -1025,10 +1025,11 @@ def ecc(case):
 
     # Log read with fault_clear and log_clear
     random_traffic(case, 150, rows=2, gap_share=0.3)
+    updates = len(case.update_edges())
     case.ring_update()
     case.ring_write(ring_vector(control=FAULT_CLEAR | LOG_CLEAR))
     case.run_until(lambda: not case.ring_busy(), 6000, "log read")
-    log = case.readback(case.update_edges()[0])
+    log = case.readback(case.update_edges()[updates])
     require(log >> LOG_VALID_BIT & 1, case, "log not valid")
     cause = log >> LOG_CAUSE_LSB & 0x3F
     require(cause == CAUSE_REQUEST_UNCORRECTABLE, case, "log cause %x" % cause)
@@ -1040,7 +1041,7 @@ def ecc(case):
     case.offer(case.write(20, 0x720).flipped(40, 41))
     case.run(120)
     require(case.outputs[-1]["fault_flag"] == 1, case, "fault pair not raised again")
-    case.finish()
+    log_reads(case)
 
 
 def fullq(case):
@@ -1422,9 +1423,10 @@ def log_read_at(case, what, logged, update_edge):
     return log
 
 
-def log_read(case):
-    # Read at the first ring edge that takes an update after power-up: the
-    # ring's copy must already be the cleared log, not unknown.
+def log_power_up(case):
+    # Reset and start as in Case.start, with a read whose update is at the
+    # first ring edge that takes an update after power-up: the ring's copy
+    # must already be the cleared log, not unknown.
     case.core_rst_n = 0
     case.ring_actions.extend([("reset", 0)] * 4)
     case.ring_update()
@@ -1437,6 +1439,25 @@ def log_read(case):
     case.run_until(case.ready, 2000, "req_ready after reset")
     case.run_until(case.management_done, 4000, "RFMab after reset")
     case.run(case.model.params_a()["t_rfc"] + 8)
+
+
+def log_reads(case):
+    # Reads of the log at the edges where its copy toward the ring matters
+    # (specification 5.5), after the run's own traffic
+
+    # Read at the first ring edge after a log_clear apply: the update that
+    # clears is followed by an update at the next ring edge and a shift-out.
+    logged = log_error(case, 6)
+    updates = len(case.update_edges())
+    case.ring_write(ring_vector(control=FAULT_CLEAR | LOG_CLEAR))
+    case.ring_update()
+    case.ring_write(ring_vector(), update=False)
+    case.run_until(lambda: len(case.update_edges()) >= updates + 2, 6000,
+                   "clear and read updates")
+    edges = case.update_edges()
+    require(edges[-1] == edges[-2] + 1, case, "the read update does not follow the clear")
+    log_read_at(case, "read after the clear", logged, edges[-1])
+    require(log_state(case) == 0, case, "log not cleared")
 
     # Read at an edge at which the ring takes a held copy that differs from
     # its snapshot: the update reads the held copy.
@@ -1456,20 +1477,6 @@ def log_read(case):
     case.run(150)
     require(case.outputs[-1]["fault_flag"] == 1, case, "fault pair not raised")
 
-    # Read at the first ring edge after a log_clear apply: the update that
-    # clears is followed by an update at the next ring edge and a shift-out.
-    logged = log_error(case, 6)
-    updates = len(case.update_edges())
-    case.ring_write(ring_vector(control=FAULT_CLEAR | LOG_CLEAR))
-    case.ring_update()
-    case.ring_write(ring_vector(control=FAULT_CLEAR | LOG_CLEAR), update=False)
-    case.run_until(lambda: len(case.update_edges()) >= updates + 2, 6000,
-                   "clear and read updates")
-    edges = case.update_edges()
-    require(edges[-1] == edges[-2] + 1, case, "the read update does not follow the clear")
-    log_read_at(case, "read after the clear", logged, edges[-1])
-    require(log_state(case) == 0, case, "log not cleared")
-
     # Reads at the first and the second ring edge after the core logic enters
     # reset, each with an error logged before the reset
     for offset in (0, 1):
@@ -1481,7 +1488,7 @@ def log_read(case):
         entered = case.cycle
         case.ring_wait(offset)
         case.ring_update()
-        case.ring_write(ring_vector(control=FAULT_CLEAR), update=False)
+        case.ring_write(ring_vector(), update=False)
         case.run(18 * (offset + 2))
         edges = case.update_edges()
         require(len(edges) == updates + 1, case, "no update during the reset")
@@ -1493,6 +1500,7 @@ def log_read(case):
         case.run_until(case.ready, 2000, "req_ready after reset")
         log_read_at(case, "read at ring edge %d after the reset" % (offset + 1), logged,
                     edges[-1])
+
     case.finish()
 
 
@@ -1509,7 +1517,6 @@ SCENARIOS = [
     ("reset_edges", reset_edges),
     ("selftest", selftest),
     ("params", params),
-    ("log_read", log_read),
 ]
 
 
