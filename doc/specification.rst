@@ -662,14 +662,16 @@ SLVT cells are 18.0% of all cells in the test command's placement.
 
 Full scan is inserted on the legalized placement by ``flow/scan_insert.tcl``. Every flop becomes
 its SDFH twin of the same drive and threshold flavour, in the same place. The chains are cut by
-clock and region and never mix them: ten chains for A's 3,962 core_clk flops, ten for B's, three
-for the 1,219 shared core_clk flops and one for the 372 ring_clk flops, 24 chains of 372 to 407
-flops (within 10% of each other, under the 700-flop limit). Each group is cut into vertical stripes
+clock and region and never mix them: ten chains for A's 4,027 core_clk flops, ten for B's, three
+for the 1,263 shared core_clk flops and one for the 412 ring_clk flops, 24 chains of 402 to 421
+flops (within 10% of each other, under the 700-flop limit; run r20). Each group's chain count
+follows from the longest length, lowered from the limit until the chains balance and fill the 24
+scan ports. Each group is cut into vertical stripes
 of equal flop count; a chain climbs the west half of its stripe and comes down the east half. A
 synchronizer's first stage is followed in its chain by its own second stage, and no chain starts
 or ends on the pair. SDFH has only a QN output, so a chain of odd length inverts. ``scan_en``
 drives, from the RTL, the test enable of every clock gate, and through buffers every SE pin: the
-flops of one region in one 12 x 12 um tile share a BUFx4 per 24 flops (482 buffers), and the
+flops of one region in one 12 x 12 um tile share a BUFx4 per 24 flops (487 buffers in run r20), and the
 flow's repair builds the tree above them. Left to the repair alone, single drivers took up to 122
 enables over 50 x 40 um and their slew reached 0.60 ns once routed (run r2). A buffer drives each
 ``scan_out`` port. Chain 23 (the ring) shifts on ring_clk, every other chain on core_clk.

@@ -178,7 +178,15 @@ set followers [dict values $second_stage]
 # Chain plan
 # ----------------------------------------------------------------------------
 # The longest allowed length sets each group's chain count. It is lowered from
-# the limit until every chain is within the balance of every other.
+# the limit until every chain is within the balance of every other and the
+# chains fill the design's scan ports. (A plan of fewer chains can balance
+# first: with the ring group at 412 flops, 448 flops a chain gave 22 chains
+# for 24 ports.)
+
+set port_count 0
+while {[$block findBTerm "scan_in\[$port_count\]"] ne "NULL"} {
+  incr port_count
+}
 
 set counts [lmap names [dict values $flop_groups] {llength $names}]
 set plan {}
@@ -186,16 +194,11 @@ for {set limit $max_chain_length} {$limit > 0 && $plan eq ""} {incr limit -1} {
   set numbers  [lmap count $counts {expr {($count + $limit - 1) / $limit}}]
   set shortest [tcl::mathfunc::min {*}[lmap count $counts number $numbers {expr {$count / $number}}]]
   set longest  [tcl::mathfunc::max {*}[lmap count $counts number $numbers {expr {($count + $number - 1) / $number}}]]
-  if {$longest <= $chain_balance * $shortest} {
+  if {$longest <= $chain_balance * $shortest && [tcl::mathop::+ {*}$numbers] == $port_count} {
     set plan $numbers
   }
 }
 set chain_count [tcl::mathop::+ {*}$plan]
-
-set port_count 0
-while {[$block findBTerm "scan_in\[$port_count\]"] ne "NULL"} {
-  incr port_count
-}
 foreach key [dict keys $flop_groups] count $counts number $plan {
   utl::info FLW 942 "Scan group $key: $count flops in $number chains."
 }
