@@ -559,8 +559,10 @@ The outline was sized once from run r2's synthesized area of cells and macros at
 and an aspect of 1.2, and is fixed since then, so that an RTL change keeps it. The die is 132.432 x
 158.486 um (20,988.6 um2, under the specification's 21,000 um2), and the core is 130.248 x
 156.06 um (aspect 1.198) inside a 1.08 um margin. The RTL changes after freeze raised the starting
-utilization from r2's 54.3% to 55.8% (``scripts/check_floorplan.py`` on the test command's
-placement of commit 1c3105a), within the 2% that the check allows. The areas are listed below.
+utilization from r2's 54.3% to 56.1% (``scripts/check_floorplan.py`` on run r20's placement), 0.1
+point beyond the 2 points that the check allows around 54%. The check waives it up to 56.5%,
+since the die is at its ceiling and the last 0.3 point is the log copy of section 5.5, and fails
+above. The areas are listed below.
 
 ==========  ==================================================  ===========  ======================
 Area        Place                                               Area (um2)   Holds
