@@ -68,6 +68,10 @@ r18  f828647     20          repair(27) n/a       n/a      n/a     n/a       177
 p16  f828647     20          CI (28)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 r19  f828647     20          repair(29) -55.0     -9370    +2.5    0         0     81,150  n/a
 p18  f828647     20          CI (30)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r20  ff4898a     20          placement  -64.4     -13410   n/a     n/a       n/a   79,189  n/a
+r20  ff4898a     20          CTS        -26.4     -30.2    +10.6   n/a       n/a   n/a     n/a
+r20  ff4898a     20          GRT (31)   -3.5      -3.5     +12.7   0         n/a   n/a     n/a
+p19  ff4898a     20          CI (32)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -178,6 +182,14 @@ changed nets' global route (runs/r19_closure.rst).
 (30) Run p18: the test command on a clean checkout of commit 077c3c0, 23.3 minutes, pass; its
 placement is byte-identical to r13's (runs/p18_ci.rst).
 
+(31) Run r20: the flow from synthesis on an empty build folder with the log copy of commit
+ff4898a (RTL) and the scan chain plan of commit 569a275; global routing without overflow at the
+first try; detailed routing was running when the record was written (runs/r20_route.rst).
+
+(32) Run p19: the test command on a clean checkout of commit 569a275. The RTL stream passed; the
+layout stream failed in the floorplan check (starting utilization 56.1% against 54% within 2
+points), which commit 0136bb9 waives up to 56.5%. Its placement is byte-identical to r20's.
+
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
 p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
@@ -193,5 +205,6 @@ checkout of commit 751b30e, with run p11 on 510ad47), r16_closure.rst (the secon
 of r13, with run r15) p13_ci.rst (the test command on a clean checkout of commit 8ae68ad), p14_ci.rst and p15_ci.rst (the same on
 commits 20ebe53 and 8807c38) r17_signoff.rst (``make signoff`` from a clean checkout on a new machine), r18_closure.rst
 (the routed repair with split clock leaves on r17's kept base), p16_ci.rst (the test command on
-commit 25df6aa) r19_closure.rst (the second repair pass on r18's result, with its full sign-off)
-and p18_ci.rst (the test command on commit 077c3c0).
+commit 25df6aa) r19_closure.rst (the second repair pass on r18's result, with its full sign-off),
+p18_ci.rst (the test command on commit 077c3c0), r20_route.rst (the flow from synthesis with the
+log copy) and p20_ci.rst (the test command on commit 0136bb9).

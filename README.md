@@ -17,32 +17,18 @@ between them and the blocked corridor west of them, and the keep-out at the sout
 ## Targets and results
 
 Figures come from the runs named in the last column, all at SS with the 5% derates and the 10%
-macro derate unless stated. Run r13 (commit bc3a98e with the global-route settings of cfa500f,
-RTL of commit f828647) is the first run routed to its end (detailed routing clean after 11 passes
-in 3 hours 50 minutes). Run r14 is the routed repair stage (`make route-eco`, commit 44762fb) on
-r13's database with sign-off's parasitics of r13: it re-placed B's issue record clock subtree,
-repaired slew, setup and hold, and routed the 801 changed nets again to no violation. Its full
-`signoff run` (working tree of commit 510ad47) is SIGNOFF OPEN: 26 checks pass, DRC, LVS, routing
-and gate-level simulation among them, and hold and port skew pass; setup, slew and clock-pin slew
-stay open (runs/r14_closure.rst, signoff/pending). Run r16, the same stage with the flow's
-dont-use list, the leaf moves and the read eligibility reserve (commit 154a25f), routed clean but
-is SIGNOFF FAIL: the gate-level simulation of its final netlist stops at the SRAM model's
-same-row assertion, hold misses by 13.9 ps at FF and clock-pin slew got worse, while setup
-(-103.1 ps) and slew (105 pins) improved (runs/r16_closure.rst). r14 therefore stayed the
-reference until r19, and no run is signed off. The build folder with r13, r14 and r16 was lost with its
-machine; the table's figures are those of the run records. Run r17 (`make signoff` from a clean
-checkout of 6410b65) repeated r13 on the new machine: the same placed database byte for byte, the
-same violations after each detailed-routing pass and the same final setup figures. Run r18 is
-the routed repair on r17's kept base with split clock leaves (runs/r18_closure.rst); its
-incremental route ended with 1,775 markers. Run r19 is the repair's second pass (commit 93dc31d)
-on r18's routed result (variant closure2): routed to no violation, and its full `signoff run` is
-SIGNOFF FAIL with 25 checks passing (DRC, LVS, routing, hold, port skew and gate-level simulation
-among them), `rebuilt` failing on the committed abstract of r13, and setup, slew and clock-pin
-slew open (runs/r19_closure.rst). r19 is now the reference in signoff/pending; its start
-database had a one-off rename of 12 names, so make does not rebuild it as it stands. Run p16 is
-the test command on a clean checkout of commit 25df6aa (21.4 minutes, pass; runs/p16_ci.rst),
-and run p18 the same on commit 077c3c0 (23.3 minutes, pass; runs/p18_ci.rst); later commits
-change only documents.
+macro derate unless stated. The RTL changed at commit ff4898a: the error log now reaches the
+register ring by a two-phase handshake (specification 5.5). Every layout figure of runs r13 to r19
+is of the RTL before that change (commit f828647 with its later flow commits) and is kept in the
+table only as the last routed result of that RTL. Run r20 is the flow from synthesis with the new
+RTL on an empty build folder (commit 569a275 for the flow; runs/r20_route.rst): placement, clock
+tree and global routing without overflow; its detailed routing had not ended when these figures
+were written. Run r13 (commit bc3a98e with the global-route settings of cfa500f) was the first run
+routed to its end; r14 to r19 are routed repairs of it, and r19's full `signoff run` is SIGNOFF
+FAIL with 25 checks passing (DRC, LVS, routing, hold, port skew and gate-level simulation among
+them), `rebuilt` failing on the committed abstract of r13, and setup, slew and clock-pin slew open
+(runs/r19_closure.rst). No run of the present RTL is signed off. Run p20 is the test command on a
+clean checkout of commit 0136bb9 (runs/p20_ci.rst).
 Every figure through the SRAMs rests on their typical-only Liberty view with a 10% derate, and
 is an estimate.
 
@@ -78,7 +64,9 @@ RTL freeze: the RTL was frozen at commit 3049df0. Three changes followed, each w
 as its reason and the bench's traces unchanged: the registered one-hot bank select (commit
 6c72a21, r7's worst sign-off path to a bank row clock gate), the registered RAA permission
 (6c72a21) and the registered RFM request (f828647, r11's worst global-route path into the read
-eligibility).
+eligibility). The fourth, the error log's copy toward the ring (ff4898a), mends a crossing whose
+read could return ``log_valid`` 1 without its cause and cycle; bench run ``ecc`` gained the reads
+that show it, and every other trace is unchanged.
 
 Closed: the specification, interface and integration notes; the design review table (R1 to R12,
 S1 to S5, the models' findings M1 to M4, the mutant row V1, and C1 to C15 from the review of the
@@ -88,7 +76,8 @@ whose random run flips every bit of every payload macro once and two bits of fou
 schedulers; the fault-injection testbench; the four-state check; the constraints of both modes;
 the fixed outline; restart of the flow stages by the content of their inputs (`make
 flow-stamps`); the flow through placement with scan, the clock tree, global routing and detailed
-routing to its end (run r13: routing, DRC and LVS pass in sign-off); the hand-off views of the
+routing to its end for the RTL before commit ff4898a (run r13: routing, DRC and LVS pass in
+sign-off); the hand-off views of the
 base variant (`make views`) and the committed abstract in abstract/base, which sign-off's rebuilt
 check compares with the views of r13; revision 2's RTL patch, bench runs and fault injection on a
 patched copy (`make rev2-bench`, `make rev2-fault`), which pass, with the run `cap_fault_inject`
@@ -96,32 +85,18 @@ patched copy (`make rev2-bench`, `make rev2-fault`), which pass, with the run `c
 database (run e1: 72 flops and 8,853 gates added, 7,628 removed, 21 existing cells moved,
 sign-off's equivalence and frozen checks pass).
 
-Open: setup, slew and clock-pin slew on r19's routed wires, and the committed abstract, which
-is r13's (signoff/pending). The routed repair (`make route-eco`, specification 7.8) now runs in
-two passes, the second on the first one's extracted wires; it reads sign-off's SPEF files with
-the gated clocks' escaped names restored (`scripts/spef_escape.py`; until r18 those nets kept
-placement estimates and hold was misjudged by 8 ps), repairs without a global route (setup repair
-stopped with GRT-0703 in three of five starts inside the incremental global route), then gives
-the changed nets their guides by the router's pin access and a global route, and routes in detail
-in a process of its own per start (r18's restart in the same process stalled at 1,775 router
-markers that the router's own check did not find on the written database in the two areas
-checked). Run r19 ran that second pass on r18's routed result: setup -55.0 ps on 428 endpoints
-(B's pick grant into the bank state logic, estimated at +18.1 ps before routing), hold +2.5 ps,
-60 clock pins over 60 ps at TT and 39 slew pins over 0.32 ns at SS, with DRC, LVS and the routing
-check passing (runs/r19_closure.rst). The clock-pin misses hang below the shared registers'
-leaves, which the clock step moves to their registers but the region hook put back into region B
-at legalization (in r18 their group did the same); commit 6d23cd8 lists such cells as exempt
-from the hook, tried on one leaf and not yet in a routed run. `make route-eco` from the routed
-base with every change, and the sign-off after it, have not run; the two passes take about
-6 hours. The repaired netlists (r16's steps on the clock tree's database, r17's, r18's and r19's
-on routed databases) pass the gate-level simulation and equivalence; r16's gate-level failure
-is not reproduced and not explained. The 40 ps eligibility reserve is not met on B's routed wires in r14
-(+17.3 ps; r17's repair reached about +56 ps against the period on estimates), and revision 2's
-ECO has not run on a routed database, so revision 2 has no database, no views and no sign-off.
-The whole `make signoff`, about 7 hours for the base revision on this machine and 2.5 for revision
-2, does not fit in one session; with `build/` kept, a later `make signoff` resumes from the first
-stage whose inputs changed, the routed repair included once it has ended (`make route-eco-stamp`).
-Release 1.0 is not done, and the design is not signed off.
+Open: the whole layout of the present RTL. Run r20 (runs/r20_route.rst) reached detailed
+routing; its routed repair (`make route-eco`, two passes, specification 7.8), the views, the
+committed abstract (still r13's), the full sign-off and revision 2's ECO and sign-off have not run
+on it. With `build/` kept, `make signoff` resumes at the routed repair; from a clean checkout it
+takes about 4 hours to the routed base, 6 for the two repair passes with their sign-off, and 2.5
+for revision 2, which does not fit in one session. The sign-off items that r19 left open (setup
+-55.0 ps on B's pick grant into the bank state logic, 39 slew pins, 60 clock pins over 60 ps below
+the shared registers' leaves, the abstract) stand in signoff/pending as r19's until a run of the
+present RTL replaces them. Commit 6d23cd8 (leaves that the clock step moves are exempt from the
+region hook) and the rounds' early end (commit b8d1c6f) have not run on a routed database. The
+40 ps eligibility reserve was not met on B's routed wires in r14 (+17.3 ps), and revision 2 has
+no database, no views and no sign-off. Release 1.0 is not done, and the design is not signed off.
 
 Known weaknesses: the placed slack of the pick and bank paths moves by more than 100 ps between
 placements (r11 +88.4 ps, r12 -134.3 ps, r13 -119.9 ps on the same floorplan), and repair after
@@ -145,7 +120,13 @@ in a new process. Slew repair in the routed repair's rounds leaves the same two 
 so the rounds run three times without effect. `make signoff` skips the sign-off of the routed
 repair when `make route-eco` fails, and revision 2 when the repair's database is missing. A read can wait without limit behind a write stream that keeps the write queue above its
 low mark, in both revisions, which is left to the QoS policy. The placed cell count is 1.5 times
-the plan's estimate (doc/specification.rst, section 7.1).
+the plan's estimate (doc/specification.rst, section 7.1). The log copy's read lags the log by two
+to seven ring cycles (specification 5.5), so a read right after the fault pair rises can find the
+log empty. A hand mutant of the log copy survives the bench and the four-state check: the take
+without its ``ring_ready`` gate, which only matters for the held copy's stability while both
+domains are in reset and which no zero-delay simulation shows (runs/r20_route.rst). The floorplan
+check waives the starting utilization of 56.1% (target 54% within 2 points), since the die is at
+its ceiling; no probe feeds it a utilization above the waiver's 56.5%.
 
 ## Use
 
