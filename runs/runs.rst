@@ -72,6 +72,7 @@ r20  ff4898a     20          placement  -64.4     -13410   n/a     n/a       n/a
 r20  ff4898a     20          CTS        -26.4     -30.2    +10.6   n/a       n/a   n/a     n/a
 r20  ff4898a     20          GRT (31)   -3.5      -3.5     +12.7   0         n/a   n/a     n/a
 p19  ff4898a     20          CI (32)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+p20  ff4898a     20          CI (33)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -189,6 +190,9 @@ first try; detailed routing was running when the record was written (runs/r20_ro
 (32) Run p19: the test command on a clean checkout of commit 569a275. The RTL stream passed; the
 layout stream failed in the floorplan check (starting utilization 56.1% against 54% within 2
 points), which commit 0136bb9 waives up to 56.5%. Its placement is byte-identical to r20's.
+
+(33) Run p20: the test command on a clean checkout of commit 0136bb9, about 59 minutes beside
+r20's detailed routing, pass; its placement equals r20's (runs/p20_ci.rst).
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
