@@ -185,7 +185,8 @@ placement is byte-identical to r13's (runs/p18_ci.rst).
 
 (31) Run r20: the flow from synthesis on an empty build folder with the log copy of commit
 ff4898a (RTL) and the scan chain plan of commit 569a275; global routing without overflow at the
-first try; detailed routing was running when the record was written (runs/r20_route.rst).
+first try; detailed routing reached pass 3 (11,008 violations after pass 2, r13: 10,254) before the
+session ended (runs/r20_route.rst).
 
 (32) Run p19: the test command on a clean checkout of commit 569a275. The RTL stream passed; the
 layout stream failed in the floorplan check (starting utilization 56.1% against 54% within 2
