@@ -562,7 +562,8 @@ and an aspect of 1.2, and is fixed since then, so that an RTL change keeps it. T
 utilization from r2's 54.3% to 56.1% (``scripts/check_floorplan.py`` on run r20's placement), 0.1
 point beyond the 2 points that the check allows around 54%. The check waives it up to 56.5%,
 since the die is at its ceiling and the last 0.3 point is the log copy of section 5.5, and fails
-above. The areas are listed below.
+above (a probe in ``tests/own_checks/probe_checks.py`` adds buffers to the start database up to
+56.6% and expects that failure). The areas are listed below.
 
 ==========  ==================================================  ===========  ======================
 Area        Place                                               Area (um2)   Holds

@@ -30,6 +30,35 @@ print(f"swapped {swapped} RVT cells to SLVT")
 odb.write_db(db, sys.argv[2])
 '''
 
+# Adds unplaced buffers to the floorplan database until the design area is
+# sys.argv[3] percent of the core area; taps and macros count as check_floorplan
+# counts them.
+GROW_START = r'''
+import odb, sys
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+core = block.getCoreArea()
+core_area = core.dx() * core.dy() / dbu / dbu
+def area(master):
+    return master.getWidth() * master.getHeight() / dbu / dbu
+total = 0.0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER") or master.getName().startswith("TAPCELL"):
+        continue
+    total += area(master)
+buffer = db.findMaster("BUFx16f_ASAP7_75t_R")
+added = 0
+while 100 * total / core_area < float(sys.argv[3]):
+    odb.dbInst_create(block, buffer, f"probe_area_{added}")
+    total += area(buffer)
+    added += 1
+print(f"added {added} buffers: design area {total:.1f} um2, {100 * total / core_area:.2f}% of the core")
+odb.write_db(db, sys.argv[2])
+'''
+
 
 def run(command, **kwargs):
     result = subprocess.run(command, capture_output=True, text=True, **kwargs)
@@ -75,6 +104,21 @@ def main():
     good &= probe("SLVT share above 25%",
                   [sys.executable, "scripts/check_floorplan.py", "--results", str(slvt),
                    "--config", "flow/config.mk"], 1, "SLVT share")
+
+    # Starting utilization above the waiver's bound (56.5%)
+    grown = WORK / "grown"
+    grown.mkdir()
+    shutil.copy(results / "3_place.odb", grown)
+    script = WORK / "grow_start.py"
+    script.write_text(GROW_START)
+    code, text = run(["openroad", "-python", "-no_splash", "-exit", str(script),
+                      str(results / "2_1_floorplan.odb"), str(grown / "2_1_floorplan.odb"), "56.6"])
+    if code != 0 or not (grown / "2_1_floorplan.odb").exists():
+        print("PROBES FAIL: the area growth did not run\n" + text[-2000:])
+        return 1
+    good &= probe("starting utilization above the waiver",
+                  [sys.executable, "scripts/check_floorplan.py", "--results", str(grown),
+                   "--config", "flow/config.mk"], 1, "FAIL starting utilization 56.6%")
 
     # Outline: settings whose die differs from the placed database's
     config = WORK / "config.mk"

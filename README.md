@@ -126,7 +126,8 @@ log empty. A hand mutant of the log copy survives the bench and the four-state c
 without its ``ring_ready`` gate, which only matters for the held copy's stability while both
 domains are in reset and which no zero-delay simulation shows (runs/r20_route.rst). The floorplan
 check waives the starting utilization of 56.1% (target 54% within 2 points), since the die is at
-its ceiling; no probe feeds it a utilization above the waiver's 56.5%.
+its ceiling; a probe (`tests/own_checks/probe_checks.py`) grows the start database to 56.6% and
+sees the check fail.
 
 ## Use
 
