@@ -328,14 +328,20 @@ Field  Name              Offset  Width  Reset       Access      Meaning
 
 An update captures the causes of the first logged error, its compare cycle and ``log_valid`` into
 the read-only fields, or zeros when nothing is logged. The capture is the log as it stood at the
-end of a core cycle that ended more than two and at most seven ring cycles before the update edge,
-and always one state of the log (specification, section 5.5). A read must therefore follow the rise
+end of a core cycle that ended more than two and at most seven ring cycles before the update edge
+(after a ring reset, see below), and always one state of the log (specification, section 5.5). A read must therefore follow the rise
 of the fault pair by at least seven ring cycles, and a read within seven ring cycles after a clear
 or a core reset can return the whole previous log. ``log_clear`` clears the log at its apply, after
 the update has captured it, so a read and a clear can be done with one update. A fault logged in
 the seven ring cycles before that update edge or between the edge and its apply can be cleared
-unread, and with ``fault_clear`` set in the same update the pair is cleared as well. ``fault_clear`` and ``log_clear`` are therefore meant
-for boot and for recovery after a reported fault.
+unread, and with ``fault_clear`` set in the same update the pair is cleared as well.
+``fault_clear`` and ``log_clear`` are therefore meant for boot and for recovery after a reported
+fault.
+
+After a ring reset, an update at one of the first three ring edges at which ``ring_ready`` is 1
+(four when a synchronizer's first stage resolves late) captures the log as it stood shortly after
+``ring_ready`` fell (specification, section 5.5), so a read after a ring reset gives its update at
+the fifth ready edge or later.
 
 The parameters occupy the first 154 bits in the order of section 4 of the specification, which gives
 their widths, reset values and clamps, all in DFI cycles. Their offsets and meanings are listed
@@ -480,7 +486,8 @@ cycles are given in sections 2.3 and 3.9 of the specification.
 
 A ring reset alone has no effect on traffic. The ring's shift and update stages return to their
 reset values and ``ring_ready`` falls. No apply is generated, so the shadows and the refresh
-intervals keep the values in use, and the error log is kept. An update given shortly before the
+intervals keep the values in use, and the error log is kept; a read of it waits for the fifth
+ring edge with ``ring_ready`` at 1 (section 7.3). An update given shortly before the
 reset may or may not be applied, and the master must repeat it. After the reset the ring no longer
 holds the values in use, and the next apply, including the reload after a core reset, loads the
 reset values of section 4 of the specification. The master must therefore write the whole image

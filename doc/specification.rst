@@ -519,11 +519,20 @@ its acknowledge, and sets the acknowledge to the synchronized request. The held 
 stable whenever the ring takes it, and an update takes the snapshot, or the held copy itself at an
 edge at which the ring takes it. Every capture is one state of the log, as it stood at the end of a
 core cycle that ended more than two and at most seven ring cycles before the update edge (at most
-five when no synchronizer's first stage resolves late). A read soon after a clear or a core reset
+five when no synchronizer's first stage resolves late; after a ring reset, see below). A read soon after a clear or a core reset
 can therefore return the whole previous log, and a read soon after an error the empty log. Core
 reset does not act on the handshake, and the ring takes nothing while ``ring_ready`` is 0. While the
 core logic is in reset and the synchronized ``ring_ready`` is 0, the held copy follows the log, so
 it is defined by the power-up reset of section 2.3.
+
+A ring reset holds the acknowledge at 0. The core side loads its held copy once more when that
+acknowledge reaches it, a few core cycles after ``ring_ready`` falls, and then keeps it for the
+rest of the reset, since its request stays 1. The updates at the first three ring edges at which
+``ring_ready`` is 1 again (four when a synchronizer's first stage resolves late) therefore capture
+the log as it stood shortly after ``ring_ready`` fell, however long the ring reset lasted, and an
+error logged during the reset is not yet seen. The first of those edges takes that held copy, and
+the core loads the present log when it sees the acknowledge; from the next take on, the bound
+above holds.
 
 6 Ports
 =======

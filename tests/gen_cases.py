@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -1501,7 +1502,103 @@ def log_reads(case):
         log_read_at(case, "read at ring edge %d after the reset" % (offset + 1), logged,
                     edges[-1])
 
+    ring_reset_read(case)
     case.finish()
+
+
+def hidden_take(case, wait):
+    # From the cycle at which the log changes: a one-edge ring reset issued
+    # WAIT ring edges later, then an update at the first ready ring edge and a
+    # shift-out. Returns the update's capture and the one that a ring taking
+    # the held copy also while ring_ready is 0 would make.
+    ring = case.model.ring
+    case.run_until(lambda: case.cycle % 18 == 9, 18, "ring edge")
+    case.run(18 * wait)
+    case.ring_reset(1)
+    ungated = ring.log_snapshot
+    in_reset = False
+    for _ in range(18 * 12):
+        if case.cycle % 18 == 9:
+            held = case.model.log_held
+            pending = ring.log_request_sync2 != ring.log_acknowledge
+            if ring.ready == 0 and not in_reset:
+                in_reset = True
+                if pending:
+                    ungated = held
+                case.step()
+                require(not case.ring_actions, case, "ring reset longer than one edge")
+                case.ring_update()
+                case.ring_write(ring_vector(), update=False)
+                continue
+            if in_reset:
+                require(ring.ready == 1, case, "ring reset longer than one edge")
+                capture = held if pending else ring.log_snapshot
+                capture_ungated = held if pending else ungated
+                case.step()
+                ring_inputs, taken, _ = case.ring_readback[-1]
+                require(taken and ring_inputs["update"], case,
+                        "no update at the first ready edge after the ring reset")
+                return capture, capture_ungated
+            if pending:
+                ungated = held
+        case.step()
+    raise RuntimeError("%s: ring reset not seen" % case.name)
+
+
+def ring_reset_read(case):
+    # Reads of the log after ring resets (specification 5.5).
+
+    # A one-edge ring reset on an edge at which the ring would take a new held
+    # copy: the ring takes nothing while ring_ready is 0, so the update at the
+    # first ready edge reads the snapshot taken before the reset, one whole
+    # state of the log. The reset is placed where a take during the reset
+    # would make the read differ.
+    settle(case, 2000, "traffic before the error")
+    case.offer(case.read(11, 0xB00).flipped(3, 77))
+    case.run_until(lambda: case.model.log_valid == 1, 500, "error logged")
+    for wait in range(8):
+        trial = copy.deepcopy(case)
+        found = hidden_take(trial, wait)
+        if found[0] != found[1]:
+            break
+    else:
+        require(False, case, "no ring reset hides a take of the new copy")
+    updates = len(case.update_edges())
+    capture, ungated = hidden_take(case, wait)
+    require(len(case.update_edges()) == updates + 1, case, "no update after the ring reset")
+    case.note("ring reset %d ring edges after the error: the update reads %x, a take during "
+              "the reset would give %x" % (wait, capture, ungated))
+    read = log_read_at(case, "read at the first ready ring edge after a ring reset", capture,
+                       case.update_edges()[-1])
+    require(read == capture, case, "the read after the ring reset is not the snapshot")
+
+    # A ring reset of 20 ring cycles with an error logged during it: the
+    # updates at the first three ready edges read the held copy that the core
+    # side kept through the reset, from the fourth on the log with the error.
+    for ready_edge, fresh in ((3, True), (0, False)):
+        case.core_reset(2)
+        settle(case, 2000, "traffic before the ring reset")
+        before = log_state(case)
+        require(before == 0, case, "log %x not cleared by the core reset" % before)
+        case.run_until(lambda: case.cycle % 18 == 9, 18, "ring edge")
+        case.ring_reset(20)
+        ring = case.model.ring
+        case.run_until(lambda: ring.ready == 0, 18 * 4, "ring in reset")
+        logged = log_error(case, 12)
+        case.run_until(lambda: case.cycle % 18 == 9 and ring.ready == 1, 18 * 24, "ring ready")
+        first = len(case.ring_readback)
+        case.run(18 * ready_edge)
+        updates = len(case.update_edges())
+        case.ring_update()
+        case.ring_write(ring_vector(), update=False)
+        case.run(18)
+        edges = case.update_edges()
+        require(len(edges) == updates + 1 and edges[-1] == first + ready_edge, case,
+                "no update at ready edge %d" % (ready_edge + 1))
+        read = log_read_at(case, "read at ready edge %d after a ring reset of 20 ring cycles"
+                           % (ready_edge + 1), logged, edges[-1])
+        require(read == (logged if fresh else before), case,
+                "read at ready edge %d after the ring reset" % (ready_edge + 1))
 
 
 SCENARIOS = [

@@ -122,9 +122,12 @@ repair when `make route-eco` fails, and revision 2 when the repair's database is
 low mark, in both revisions, which is left to the QoS policy. The placed cell count is 1.5 times
 the plan's estimate (doc/specification.rst, section 7.1). The log copy's read lags the log by two
 to seven ring cycles (specification 5.5), so a read right after the fault pair rises can find the
-log empty. A hand mutant of the log copy survives the bench and the four-state check: the take
-without its ``ring_ready`` gate, which only matters for the held copy's stability while both
-domains are in reset and which no zero-delay simulation shows (runs/r20_route.rst). The floorplan
+log empty; after a ring reset the first three ready ring edges can capture the log as it stood
+when ``ring_ready`` fell, so a read after a ring reset waits for the fifth ready edge (interface,
+section 7.3). The bench run ``ecc`` reads at the first ready edge after a one-edge ring reset that
+falls on a take edge, and at the first and fourth ready edges after a ring reset of 20 ring cycles;
+the hand mutant of the take without its ``ring_ready`` gate fails it (8 ``ring_out``
+mismatches). The floorplan
 check waives the starting utilization of 56.1% (target 54% within 2 points), since the die is at
 its ceiling; a probe (`tests/own_checks/probe_checks.py`) grows the start database to 56.6% and
 sees the check fail.
