@@ -73,6 +73,7 @@ r20  ff4898a     20          CTS        -26.4     -30.2    +10.6   n/a       n/a
 r20  ff4898a     20          GRT (31)   -3.5      -3.5     +12.7   0         n/a   n/a     n/a
 p19  ff4898a     20          CI (32)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 p20  ff4898a     20          CI (33)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+p22  eb53652     20          CI (34)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -195,6 +196,10 @@ points), which commit 0136bb9 waives up to 56.5%. Its placement is byte-identica
 (33) Run p20: the test command on a clean checkout of commit 0136bb9, about 59 minutes beside
 r20's detailed routing, pass; its placement equals r20's (runs/p20_ci.rst).
 
+(34) Run p22: the test command on a clean checkout of commit eb53652 (the bench's reads after ring
+resets, the floorplan waiver's probe), 61 minutes beside r20's detailed routing, pass; its
+placement equals r20's (runs/p22_ci.rst). Run p21 on d3376b5 was stopped in placement.
+
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
 p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
@@ -212,4 +217,5 @@ commits 20ebe53 and 8807c38) r17_signoff.rst (``make signoff`` from a clean chec
 (the routed repair with split clock leaves on r17's kept base), p16_ci.rst (the test command on
 commit 25df6aa) r19_closure.rst (the second repair pass on r18's result, with its full sign-off),
 p18_ci.rst (the test command on commit 077c3c0), r20_route.rst (the flow from synthesis with the
-log copy) and p20_ci.rst (the test command on commit 0136bb9).
+log copy), p20_ci.rst (the test command on commit 0136bb9) and p22_ci.rst (the same on commit
+eb53652).
