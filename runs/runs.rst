@@ -73,6 +73,7 @@ r20  ff4898a     20          CTS        -26.4     -30.2    +10.6   n/a       n/a
 r20  ff4898a     20          GRT (31)   -3.5      -3.5     +12.7   0         n/a   n/a     n/a
 p19  ff4898a     20          CI (32)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 p20  ff4898a     20          CI (33)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r20  ff4898a     20          DRT (35)   n/a       n/a      n/a     n/a       86    n/a     n/a
 p22  eb53652     20          CI (34)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
@@ -199,6 +200,10 @@ r20's detailed routing, pass; its placement equals r20's (runs/p20_ci.rst).
 (34) Run p22: the test command on a clean checkout of commit eb53652 (the bench's reads after ring
 resets, the floorplan waiver's probe), 61 minutes beside r20's detailed routing, pass; its
 placement equals r20's (runs/p22_ci.rst). Run p21 on d3376b5 was stopped in placement.
+
+(35) r20's detailed routing run again from its kept global-route database (12 threads): 86
+violations after pass 8 (r13: 5), still routing when recorded; the first attempt was stopped in
+pass 3 (runs/r20_route.rst).
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of

@@ -22,13 +22,14 @@ register ring by a two-phase handshake (specification 5.5). Every layout figure 
 is of the RTL before that change (commit f828647 with its later flow commits) and is kept in the
 table only as the last routed result of that RTL. Run r20 is the flow from synthesis with the new
 RTL on an empty build folder (commit 569a275 for the flow; runs/r20_route.rst): placement, clock
-tree and global routing without overflow; its detailed routing was in its fourth pass (11,008
-violations after the third, as r13) when the session ended, so it has no routed database. Run r13 (commit bc3a98e with the global-route settings of cfa500f) was the first run
+tree and global routing without overflow. Its detailed routing ran a second time from the kept
+global-route database and had 86 violations left after its ninth pass (r13: 5) when this
+README's figures were written, so it has no routed database yet. Run r13 (commit bc3a98e with the global-route settings of cfa500f) was the first run
 routed to its end; r14 to r19 are routed repairs of it, and r19's full `signoff run` is SIGNOFF
 FAIL with 25 checks passing (DRC, LVS, routing, hold, port skew and gate-level simulation among
 them), `rebuilt` failing on the committed abstract of r13, and setup, slew and clock-pin slew open
-(runs/r19_closure.rst). No run of the present RTL is signed off. Run p20 is the test command on a
-clean checkout of commit 0136bb9 (runs/p20_ci.rst).
+(runs/r19_closure.rst). No run of the present RTL is signed off. Run p22 is the test command on a
+clean checkout of commit eb53652 (runs/p22_ci.rst).
 Every figure through the SRAMs rests on their typical-only Liberty view with a 10% derate, and
 is an estimate.
 
@@ -85,12 +86,13 @@ patched copy (`make rev2-bench`, `make rev2-fault`), which pass, with the run `c
 database (run e1: 72 flops and 8,853 gates added, 7,628 removed, 21 existing cells moved,
 sign-off's equivalence and frozen checks pass).
 
-Open: the whole layout of the present RTL. Run r20 (runs/r20_route.rst) reached detailed
-routing and was stopped in it; the route, its routed repair (`make route-eco`, two passes, specification 7.8), the views, the
-committed abstract (still r13's), the full sign-off and revision 2's ECO and sign-off have not run
-on it. With `build/` kept, `make signoff` resumes at detailed routing (about 3 hours); from a clean checkout it
-takes about 4 hours to the routed base, 6 for the two repair passes with their sign-off, and 2.5
-for revision 2, which does not fit in one session. The sign-off items that r19 left open (setup
+Open: the whole layout of the present RTL. Run r20 (runs/r20_route.rst) is in detailed routing;
+its routed repair (`make route-eco`, two passes, specification 7.8), the views, the committed
+abstract (still r13's), the full sign-off and revision 2's ECO and sign-off have not run on it.
+On the machine of r20, detailed routing of the base takes about five hours (passes 0 to 8 took
+303 minutes, 1.3 to 1.6 times r13's), and each repair pass's route is expected to take longer
+than r19's 2.5 hours; with `build/` kept, `make signoff` resumes at the first stage whose stamp
+does not match. From a clean checkout the whole chain takes longer than one session. The sign-off items that r19 left open (setup
 -55.0 ps on B's pick grant into the bank state logic, 39 slew pins, 60 clock pins over 60 ps below
 the shared registers' leaves, the abstract) stand in signoff/pending as r19's until a run of the
 present RTL replaces them. Commit 6d23cd8 (leaves that the clock step moves are exempt from the
