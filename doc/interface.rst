@@ -339,9 +339,9 @@ unread, and with ``fault_clear`` set in the same update the pair is cleared as w
 fault.
 
 After a ring reset, an update at one of the first three ring edges at which ``ring_ready`` is 1
-(four when a synchronizer's first stage resolves late) captures the log as it stood shortly after
-``ring_ready`` fell (specification, section 5.5), so a read after a ring reset gives its update at
-the fifth ready edge or later.
+(four when a synchronizer's first stage resolves late) captures the log as it stood within two ring
+cycles of the fall of ``ring_ready`` (specification, section 5.5), so a read after a ring reset
+gives its update at the fifth ready edge or later.
 
 The parameters occupy the first 154 bits in the order of section 4 of the specification, which gives
 their widths, reset values and clamps, all in DFI cycles. Their offsets and meanings are listed

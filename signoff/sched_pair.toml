@@ -161,7 +161,7 @@ reason = "update stages, held for at least one ring cycle and loaded by the core
 scheme = "qualified"
 from   = ["u_ring.log_held"]
 to     = ["u_ring.log_snapshot", "u_ring.log_stage"]
-reason = "held copy of the error log, loaded by the core only when its request equals the synchronized acknowledge and taken by the ring only at an edge at which its synchronized request differs from the acknowledge (specification 5.5)"
+reason = "held copy of the error log, loaded by the core only when its request equals the synchronized acknowledge, or while the core logic is in reset and the synchronized ring_ready is 0, when the ring takes nothing, and taken by the ring only at an edge at which its synchronized request differs from the acknowledge (specification 5.5)"
 
 # ----------------------------------------------------------------------------
 # Hand-off abstract

@@ -125,7 +125,7 @@ low mark, in both revisions, which is left to the QoS policy. The placed cell co
 the plan's estimate (doc/specification.rst, section 7.1). The log copy's read lags the log by two
 to seven ring cycles (specification 5.5), so a read right after the fault pair rises can find the
 log empty; after a ring reset the first three ready ring edges can capture the log as it stood
-when ``ring_ready`` fell, so a read after a ring reset waits for the fifth ready edge (interface,
+within two ring cycles of the fall of ``ring_ready``, so a read after a ring reset waits for the fifth ready edge (interface,
 section 7.3). The bench run ``ecc`` reads at the first ready edge after a one-edge ring reset that
 falls on a take edge, and at the first and fourth ready edges after a ring reset of 20 ring cycles;
 the hand mutant of the take without its ``ring_ready`` gate fails it (8 ``ring_out``
