@@ -165,13 +165,13 @@ reason = "fixed by the command encoding of specification 3.11: phases 2 and 3 id
 scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_core_reset.u_sync.first_stage"]
-reason = "core reset: asserted asynchronously, released through a three-flop reset synchronizer (specification 2.3)"
+reason = "core reset: a level through a two-flop synchronizer and a delay flip-flop, from whose output every register of the domain is reset synchronously (specification 2.3)"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
 to     = ["u_ring_reset.u_sync.first_stage"]
-reason = "ring reset: asserted asynchronously, released through a three-flop reset synchronizer (specification 2.3)"
+reason = "ring reset: a level through a two-flop synchronizer and a delay flip-flop, from whose output every register of the domain is reset synchronously (specification 2.3)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -181,8 +181,8 @@ reason = "level input from the thermal sensor, two-flop synchronizer (specificat
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_compare.log_valid", "u_ring.acknowledge", "u_ring.reload", "u_ring.request"]
-reason = "apply request and acknowledge, core reload request and log valid, each a level through a two-flop synchronizer (specification 5.4, 5.5)"
+from   = ["u_ring.acknowledge", "u_ring.reload", "u_ring.request", "u_ring.log_request", "u_ring.log_acknowledge", "u_ring.ring_ready"]
+reason = "apply request and acknowledge, core reload request, log copy request and acknowledge, and ring_ready toward the log copy, each a level through a two-flop synchronizer (specification 5.4, 5.5)"
 
 # The starvation limit's update stage is one more update stage of the apply
 # crossing, loaded by each scheduler on its apply pulse (specification 8.4).
@@ -193,9 +193,9 @@ reason = "update stages, held for at least one ring cycle and loaded by the core
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_compare.log_cause", "u_compare.log_cycle"]
-to     = ["u_ring.log_stage"]
-reason = "error log fields, held while log_valid is 1 and captured by the ring only while its synchronized copy of log_valid is 1 (specification 5.5)"
+from   = ["u_ring.log_held"]
+to     = ["u_ring.log_snapshot", "u_ring.log_stage"]
+reason = "held copy of the error log, loaded by the core only when its request equals the synchronized acknowledge, or while the core logic is in reset and the synchronized ring_ready is 0, when the ring takes nothing, and taken by the ring only at an edge at which its synchronized request differs from the acknowledge (specification 5.5)"
 
 # ----------------------------------------------------------------------------
 # Hand-off abstract
