@@ -21,7 +21,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* \
   XOR2*_ASAP7_75t_SL XNOR2*_ASAP7_75t_SL
 
 # Thread counts are fixed, since the placer and the router repeat exactly only
-# at a fixed count: 8 up to global routing, 12 for detailed routing.
+# at a fixed count: 8 up to global routing, 14 for detailed routing.
 FLOW_CMD = $(MAKE) --no-print-directory -f flow/flow.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
@@ -98,12 +98,17 @@ grt: cts
 	$(FLOW_CORNERS) grt
 	@$(FLOW_STAMPS) record grt
 
-# Detailed routing, fill, the final report and the GDS. ROUTE_LAST_PASS=N
-# stops detailed routing after its pass N, counted from 0 (the router's
-# -droute_end_iter: with 1 it went on into pass 1), with the violations left,
-# for a trial through GDS and sign-off; unset, the router runs to its own end.
-ROUTE_LAST_PASS ?=
-FLOW_ROUTE = $(FLOW_CMD) NUM_CORES=12 CORNERS='slow fast' \
+# Detailed routing, fill, the final report and the GDS. The base route stops
+# after its pass ROUTE_LAST_PASS, counted from 0 (the router's
+# -droute_end_iter: with 1 it went on into pass 1), with its last violations
+# left. The base database is not handed off: the routed repair's detailed
+# route (flow/route_eco_drt.tcl), which has no pass limit, routes their windows
+# again and must end clean. In run r20, passes 0 to 5 took 4.3 hours and left
+# 383 violations, and pass 9 still had 73, at the bank rows' gated clocks on 3
+# to 5 threads (runs/r20_route.rst). ROUTE_LAST_PASS= lets the router run to
+# its own end.
+ROUTE_LAST_PASS ?= 5
+FLOW_ROUTE = $(FLOW_CMD) NUM_CORES=14 CORNERS='slow fast' \
   $(if $(ROUTE_LAST_PASS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS))
 
 .PHONY: route final final-reports

@@ -26,7 +26,7 @@ edges from those of r7's database.
 2.1 Outline
 -----------
 
-The outline was sized once from run r2 and is fixed since then (sched_pair Specification, section
+The die was sized once from run r2 and is fixed since then (sched_pair Specification, section
 7.2). The block is drawn unrotated, with the PHY to its east. Coordinates are in um from the die's
 south-west corner, and the boxes are listed below.
 
@@ -34,9 +34,9 @@ south-west corner, and the boxes are listed below.
 Box         x0        y0        x1         y1         Size
 ==========  ========  ========  =========  =========  ====================================
 Die         0         0         132.432    158.486    132.432 x 158.486 um, 20,988.6 um2
-Core        1.08      1.08      131.328    157.14     130.248 x 156.06 um, aspect 1.198
+Core        0.54      1.08      131.868    157.14     131.328 x 156.06 um, aspect 1.188
 Keep-out    0         0         15.0       15.0       15 x 15 um (section 4)
-Channel     6.48      76.95     131.328    82.35      5.40 um high, between regions A and B
+Channel     5.94      76.95     131.868    82.35      5.40 um high, between regions A and B
 ==========  ========  ========  =========  =========  ====================================
 
 Region A lies north of the channel and region B south of it. Each scheduler drives the DFI pins of
@@ -66,7 +66,7 @@ South  issue_valid, issue_write, issue_tid[47:0],           x 59.594 to 105.946 
        issue_wbptr[15:0], issue_deadline[40:0],
        issue_poison, fault_flag, fault_flag_n
 South  scan_en, scan_in[23:0], scan_out[23:0]               x 108.594 to 128.459  M5     free
-North  ring_clk, ring_rst_n, ring_in, ring_out,             x 1.580 to 6.480      M5     free
+North  ring_clk, ring_rst_n, ring_in, ring_out,             x 1.040 to 5.940      M5     free
        ring_shift, ring_update, ring_ready
 =====  ===================================================  ====================  =====  =======
 

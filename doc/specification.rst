@@ -565,29 +565,28 @@ placed count stays under the specification's ceiling of 104,000 cells.
 7.2 Outline and areas
 ---------------------
 
-The outline was sized once from run r2's synthesized area of cells and macros at 54% utilization
-and an aspect of 1.2, and is fixed since then, so that an RTL change keeps it. The die is 132.432 x
-158.486 um (20,988.6 um2, under the specification's 21,000 um2), and the core is 130.248 x
-156.06 um (aspect 1.198) inside a 1.08 um margin. The RTL changes after freeze raised the starting
-utilization from r2's 54.3% to 56.1% (``scripts/check_floorplan.py`` on run r20's placement), 0.1
-point beyond the 2 points that the check allows around 54%. The check waives it up to 56.5%,
-since the die is at its ceiling and the last 0.3 point is the log copy of section 5.5, and fails
-above (a probe in ``tests/own_checks/probe_checks.py`` adds buffers to the start database up to
-56.6% and expects that failure). The areas are listed below.
+The die was sized once from run r2's synthesized area of cells and macros at 54% utilization and
+an aspect of 1.2, and is fixed since then, so that an RTL change keeps it. It is 132.432 x 158.486
+um (20,988.6 um2, under the specification's 21,000 um2). The core is 131.328 x 156.06 um (aspect
+1.188). It keeps 1.08 um to the die on the north and south edges and 0.54 um on the west and east
+edges, whose pins are on M4, a layer that the core grid does not use. The narrower side margins
+hold the starting utilization at 55.6% (``scripts/check_floorplan.py`` on run r21's
+placement) after the RTL changes that followed freeze, within the 2 points that the check allows
+around 54%. The areas are listed below.
 
 ==========  ==================================================  ===========  ======================
 Area        Place                                               Area (um2)   Holds
 ==========  ==================================================  ===========  ======================
-West strip  1.08 um < x < 6.48 um, full height                  766.9 (1)    ingress, skew,
+West strip  0.54 um < x < 5.94 um, full height                  766.9 (1)    ingress, skew,
                                                                              refresh timers, ring,
                                                                              reset synchronizers
-Keep-out    15 x 15 um at the die's south-west corner           195.6 (2)    nothing (placement and
+Keep-out    15 x 15 um at the die's south-west corner           203.2 (2)    nothing (placement and
                                                                              routing blockage on M1
                                                                              to M7)
-Region A    y > 82.35 um, east of the strip                     9,337.4      u_sched_a only
-Channel     76.95 um < y < 82.35 um (5.40 um), east of the      674.2        comparator and shared
+Region A    y > 82.35 um, east of the strip                     9,418.2      u_sched_a only
+Channel     76.95 um < y < 82.35 um (5.40 um), east of the      680.0        comparator and shared
             strip                                                            logic
-Region B    y < 76.95 um, east of the strip, notched by the     9,352.5      u_sched_b only
+Region B    y < 76.95 um, east of the strip, notched by the     9,426.8      u_sched_b only
             keep-out
 ==========  ==================================================  ===========  ======================
 
@@ -595,11 +594,11 @@ Region B    y < 76.95 um, east of the strip, notched by the     9,352.5      u_s
 which has no rows.
 
 The strip and the channel are sized to the shared logic. After synthesis and port buffering the
-shared cells take 718 um2 (4,234 cells after synthesis) and the schedulers 4,604 and 4,569 um2
-(run r11). The rows of the strip and the channel hold 1,441 um2, so the shared logic starts at
-50% of its area. The rows of regions A and B, with the macros and their halos cut out, hold 8,494
-and 8,509 um2, so the schedulers start at 54.2% and 53.7%. The channel keeps 5.4 um, above the
-specification's 4 um, because the comparator's two command records and signature registers sit
+shared cells take 718 um2 (4,234 cells after synthesis) and the schedulers 4,604 and 4,569 um2 (run
+r11). The rows of the strip and the channel hold 1,447 um2, so the shared logic starts at 50% of its
+area. The rows of regions A and B, with the macros and their halos cut out, hold 8,575 and 8,584 um2
+(run r21's floorplan), so the schedulers start at 53.7% and 53.2%. The channel keeps 5.4 um, above
+the specification's 4 um, because the comparator's two command records and signature registers sit
 there between the regions. It lies two rows north of the core's middle, because region B loses the
 keep-out's rows, and the two regions then have the same area within 0.2%. Run r7 had a 10.04 um
 strip and an 8.10 um channel, which held 7% of the logic on 28% of the free area while the regions
@@ -624,8 +623,8 @@ legalization puts only hold and repair buffers there. The rest of the pin channe
 Run r7 blocked the whole channel and 4.32 um in front of the write stack. With a channel of
 6.48 um and no blockage, run r1's global routing overflowed there on 261 edges.
 
-West of the stacks each region keeps a corridor of 9.94 um to the strip (8.86 um of rows, 446 um2 in
-A over the stacks' height). Its cells reach the macro pins and the rest of the region only across
+West of the stacks each region keeps a corridor of 10.48 um to the strip (9.40 um of rows, 474 um2
+in A over the stacks' height). Its cells reach the macro pins and the rest of the region only across
 the stacks, which obstruct M1 to M4, so their horizontal wires have M6 alone. In run r12 most of
 the global-route overflow lay there, and a soft blockage now keeps global placement out of the
 corridor over the stacks' height (run r13).

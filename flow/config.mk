@@ -45,13 +45,14 @@ export ADDER_MAP_FILE =
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is fixed, so that an RTL change after freeze keeps it. It was
-# sized once from run r2's synthesized area of cells and macros at 54%
-# starting utilization and an aspect of 1.2, rounded to whole sites
-# (0.054 um) and rows (0.27 um), with a 1.08 um margin to the die
-# (specification 7.1).
+# The die is fixed, so that an RTL change after freeze keeps it. It was sized
+# once from run r2's synthesized area of cells and macros at 54% starting
+# utilization and an aspect of 1.2, rounded to whole sites (0.054 um) and rows
+# (0.27 um). The core keeps 1.08 um to the die on the north and south edges,
+# where the M5 pins meet the ends of the M5 straps, and 0.54 um on the west
+# and east edges, whose pins are on M4 (specification 7.2).
 export DIE_AREA  = 0 0 132.432 158.486
-export CORE_AREA = 1.08 1.08 131.328 157.14
+export CORE_AREA = 0.54 1.08 131.868 157.14
 
 export POST_FLOORPLAN_TCL  = flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl

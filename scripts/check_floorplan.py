@@ -32,12 +32,6 @@ START_UTILIZATION = 54.0
 PIN_CHANNEL_MIN_UM = 5.0
 ASPECT_TOLERANCE = 0.05
 START_UTILIZATION_TOLERANCE = 2.0
-# Waived: the outline is fixed (die 20,988.6 um2 against the 21,000 um2
-# ceiling), and the error log's copy toward the ring (specification 5.5) took
-# the starting utilization from 55.8% to 56.1%. Above this bound it fails.
-START_UTILIZATION_WAIVED_MAX = 56.5
-START_UTILIZATION_WAIVER = ("the outline is fixed at its die-area ceiling and the log copy of "
-                            "specification 5.5 added its registers (specification 7.2)")
 PLACED_UTILIZATION_MAX = 72.0
 SLVT_SHARE_MAX = 25.0
 ROUTING_LAYERS = ("M2", "M7")
@@ -135,7 +129,6 @@ def design_area(block, dbu):
 class Report:
     def __init__(self):
         self.failures = []
-        self.waived = []
         self.passes = 0
 
     def expect(self, condition, message):
@@ -174,13 +167,8 @@ def check_outline(report, settings, start, placed, dbu):
     core_area = core.width() * core.height()
     start_utilization = 100 * design_area(start, dbu) / core_area
     placed_utilization = 100 * design_area(placed, dbu) / core_area
-    if START_UTILIZATION + START_UTILIZATION_TOLERANCE < start_utilization <= START_UTILIZATION_WAIVED_MAX:
-        report.waived.append(f"starting utilization {start_utilization:.1f}%, target "
-                             f"{START_UTILIZATION}% +- {START_UTILIZATION_TOLERANCE}%: "
-                             f"{START_UTILIZATION_WAIVER}")
-    else:
-        report.expect(abs(start_utilization - START_UTILIZATION) <= START_UTILIZATION_TOLERANCE,
-                      f"starting utilization {start_utilization:.1f}%, target {START_UTILIZATION}%")
+    report.expect(abs(start_utilization - START_UTILIZATION) <= START_UTILIZATION_TOLERANCE,
+                  f"starting utilization {start_utilization:.1f}%, target {START_UTILIZATION}%")
     report.expect(placed_utilization <= PLACED_UTILIZATION_MAX,
                   f"placed utilization {placed_utilization:.1f}% above {PLACED_UTILIZATION_MAX}%")
     print(f"outline: die {die.width():.3f} x {die.height():.3f} um ({die_area:.1f} um2), core "
@@ -439,11 +427,9 @@ def main():
         check_macros(report, placed, regions, channel, keepout, core, dbu)
         check_pins(report, placed, channel, keepout, dbu)
 
-    for message in report.waived:
-        print(f"WAIVED {message}")
     for message in report.failures:
         print(f"FAIL {message}")
-    print(f"{report.passes} passed, {len(report.waived)} waived, {len(report.failures)} failed")
+    print(f"{report.passes} passed, {len(report.failures)} failed")
     sys.exit(1 if report.failures else 0)
 
 

@@ -105,20 +105,20 @@ def main():
                   [sys.executable, "scripts/check_floorplan.py", "--results", str(slvt),
                    "--config", "flow/config.mk"], 1, "SLVT share")
 
-    # Starting utilization above the waiver's bound (56.5%)
+    # Starting utilization above 54% + 2 points
     grown = WORK / "grown"
     grown.mkdir()
     shutil.copy(results / "3_place.odb", grown)
     script = WORK / "grow_start.py"
     script.write_text(GROW_START)
     code, text = run(["openroad", "-python", "-no_splash", "-exit", str(script),
-                      str(results / "2_1_floorplan.odb"), str(grown / "2_1_floorplan.odb"), "56.6"])
+                      str(results / "2_1_floorplan.odb"), str(grown / "2_1_floorplan.odb"), "56.1"])
     if code != 0 or not (grown / "2_1_floorplan.odb").exists():
         print("PROBES FAIL: the area growth did not run\n" + text[-2000:])
         return 1
-    good &= probe("starting utilization above the waiver",
+    good &= probe("starting utilization above its tolerance",
                   [sys.executable, "scripts/check_floorplan.py", "--results", str(grown),
-                   "--config", "flow/config.mk"], 1, "FAIL starting utilization 56.6%")
+                   "--config", "flow/config.mk"], 1, "FAIL starting utilization 56.1%")
 
     # Outline: settings whose die differs from the placed database's
     config = WORK / "config.mk"

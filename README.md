@@ -40,8 +40,8 @@ is an estimate.
 | Eligibility reserve for the ECO | 40 ps, from the routed database | +71.2 ps (A) and +17.3 ps (B) on r14's extracted wires with the sign-off constraints (r13: +22.4 and +20.0 ps); the cap's term takes about 40 ps (run e1) | runs r14, e1; open |
 | Row-hit throughput per sub-channel | 28.8 GB/s for read row hits in three or more bank groups; writes are limited by t_ccd_l_wr to eight WR per t_ccd_l_wr cycles (25.6 GB/s at the reset values) | 28.803 GB/s (A and B); revision 2 at L = 63: 28.803 GB/s | bench runs workload and cap_workload |
 | Placed cells | about 52,000; at most 104,000 | 78,844 placed with scan; 84,572 after the routed repair; 73,986 logic cells synthesized (sign-off's count, buffers aside) | runs r13, r14 |
-| SLVT share | at most 25% | 18.0% of all cells placed | run p8, check_floorplan.py |
-| Outline | about 1.2:1, 54% start; die at most 21,000 um2 | 132.432 x 158.486 um die (20,988.6 um2), core 130.25 x 156.06 um (1.198), 55.8% start | run p8, check_floorplan.py |
+| SLVT share | at most 25% | 18.1% of all cells placed | run r21, check_floorplan.py |
+| Outline | about 1.2:1, 54% start; die at most 21,000 um2 | 132.432 x 158.486 um die (20,988.6 um2), core 131.33 x 156.06 um (1.188), 55.6% start | run r21, check_floorplan.py |
 | Keep-out | 15 x 15 um south-west | placement and M1-M7 routing blockage, empty | run p8, check_floorplan.py |
 | Region channel | at least 4 um, shared logic only | 5.40 um, no scheduler cell in it | run p8, check_floorplan.py |
 | Layers | M1 to M7 | M2 to M7 signal, M7 top supply | flow/config.mk |
@@ -125,14 +125,11 @@ low mark, in both revisions, which is left to the QoS policy. The placed cell co
 the plan's estimate (doc/specification.rst, section 7.1). The log copy's read lags the log by two
 to seven ring cycles (specification 5.5), so a read right after the fault pair rises can find the
 log empty; after a ring reset the first three ready ring edges can capture the log as it stood
-within two ring cycles of the fall of ``ring_ready``, so a read after a ring reset waits for the fifth ready edge (interface,
-section 7.3). The bench run ``ecc`` reads at the first ready edge after a one-edge ring reset that
+within two ring cycles of the fall of ``ring_ready``, so a read after a ring reset waits for the
+fifth ready edge (interface, section 7.3). The bench run ``ecc`` reads at the first ready edge after a one-edge ring reset that
 falls on a take edge, and at the first and fourth ready edges after a ring reset of 20 ring cycles;
 the hand mutant of the take without its ``ring_ready`` gate fails it (8 ``ring_out``
-mismatches). The floorplan
-check waives the starting utilization of 56.1% (target 54% within 2 points), since the die is at
-its ceiling; a probe (`tests/own_checks/probe_checks.py`) grows the start database to 56.6% and
-sees the check fail.
+mismatches).
 
 ## Use
 
