@@ -103,11 +103,11 @@ grt: cts
 # -droute_end_iter: with 1 it went on into pass 1), with its last violations
 # left. The base database is not handed off: the routed repair's detailed
 # route (flow/route_eco_drt.tcl), which has no pass limit, routes their windows
-# again and must end clean. In run r20, passes 0 to 5 took 4.3 hours and left
-# 383 violations, and pass 9 still had 73, at the bank rows' gated clocks on 3
-# to 5 threads (runs/r20_route.rst). ROUTE_LAST_PASS= lets the router run to
+# again and must end clean. In run r20, passes 0 to 3 took 3.4 hours and left
+# 1,044 violations, and pass 9 still had 73, at the bank rows' gated clocks on
+# 3 to 5 threads (runs/r20_route.rst). ROUTE_LAST_PASS= lets the router run to
 # its own end.
-ROUTE_LAST_PASS ?= 5
+ROUTE_LAST_PASS ?= 3
 FLOW_ROUTE = $(FLOW_CMD) NUM_CORES=14 CORNERS='slow fast' \
   $(if $(ROUTE_LAST_PASS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS))
 

@@ -733,7 +733,10 @@ The routed base variant is repaired on the wires that sign-off extracts from it 
 route-eco``, ``flow/route_eco.tcl`` and ``flow/route_eco_drt.tcl``), in two passes: the first
 repairs the routed base into the variant ``closure_1``, the second repairs ``closure_1`` on its
 own extracted wires into the variant ``closure``, the base revision that is signed off and handed
-off. The first pass repairs the nets that it changes on placement estimates, and in run r18 the
+off. The base variant's detailed route stops after its pass 3 with its last violations left
+(``ROUTE_LAST_PASS`` in the Makefile), because the router's later passes over the bank rows' gated
+clocks ran on three to five threads for hours (run r20), and the first pass's detailed route, which
+has no pass limit, routes those windows again. The first pass repairs the nets that it changes on placement estimates, and in run r18 the
 routed, extracted wires of the long nets from the ring in the west strip to region B read about
 100 ps slower than those estimates; the second pass sees them extracted and changes only a few
 nets. Each pass reads the sign-off command's parasitics of the variant that it starts from at SS

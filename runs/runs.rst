@@ -75,6 +75,10 @@ p19  ff4898a     20          CI (32)    n/a       n/a      n/a     n/a       n/a
 p20  ff4898a     20          CI (33)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 r20  ff4898a     20          DRT (35)   n/a       n/a      n/a     n/a       86    n/a     n/a
 p22  eb53652     20          CI (34)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r21  ff4898a     20          placement  -124.5    -2797    n/a     n/a       n/a   79,425  n/a
+r21  ff4898a     20          CTS        +0.8      0        +10.5   n/a       n/a   n/a     n/a
+r21  ff4898a     20          GRT (36)   -11.1     -17.1    +9.8    0         n/a   n/a     n/a
+p23  3bfe016     20          CI (37)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -202,8 +206,15 @@ resets, the floorplan waiver's probe), 61 minutes beside r20's detailed routing,
 placement equals r20's (runs/p22_ci.rst). Run p21 on d3376b5 was stopped in placement.
 
 (35) r20's detailed routing run again from its kept global-route database (12 threads): 86
-violations after pass 8 (r13: 5), still routing when recorded; the first attempt was stopped in
-pass 3 (runs/r20_route.rst).
+violations after pass 8 (r13: 5), 73 in pass 9 when the session ended and stopped it; the first
+attempt was stopped in pass 3. Neither wrote a routed database (runs/r20_route.rst).
+
+(36) Run r21: the flow from the floorplan on commit 3bfe016, with the core 0.54 um from the west
+and east die edges (starting utilization 55.6%, r20: 56.1%); 13 extra global-route iterations
+(runs/r21_route.rst).
+
+(37) Run p23: the test command on a clean checkout of commit 3bfe016, about 44 minutes beside
+r21's clock tree and global routing, pass; its placement equals r21's (runs/p23_ci.rst).
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
@@ -222,5 +233,6 @@ commits 20ebe53 and 8807c38) r17_signoff.rst (``make signoff`` from a clean chec
 (the routed repair with split clock leaves on r17's kept base), p16_ci.rst (the test command on
 commit 25df6aa) r19_closure.rst (the second repair pass on r18's result, with its full sign-off),
 p18_ci.rst (the test command on commit 077c3c0), r20_route.rst (the flow from synthesis with the
-log copy), p20_ci.rst (the test command on commit 0136bb9) and p22_ci.rst (the same on commit
-eb53652).
+log copy), p20_ci.rst (the test command on commit 0136bb9), p22_ci.rst (the same on commit
+eb53652), r21_route.rst (the flow from the floorplan with the wider core) and p23_ci.rst (the test
+command on commit 3bfe016).

@@ -20,16 +20,18 @@ Figures come from the runs named in the last column, all at SS with the 5% derat
 macro derate unless stated. The RTL changed at commit ff4898a: the error log now reaches the
 register ring by a two-phase handshake (specification 5.5). Every layout figure of runs r13 to r19
 is of the RTL before that change (commit f828647 with its later flow commits) and is kept in the
-table only as the last routed result of that RTL. Run r20 is the flow from synthesis with the new
-RTL on an empty build folder (commit 569a275 for the flow; runs/r20_route.rst): placement, clock
-tree and global routing without overflow. Its detailed routing ran a second time from the kept
-global-route database and had 86 violations left after its ninth pass (r13: 5) when this
-README's figures were written, so it has no routed database yet. Run r13 (commit bc3a98e with the global-route settings of cfa500f) was the first run
-routed to its end; r14 to r19 are routed repairs of it, and r19's full `signoff run` is SIGNOFF
-FAIL with 25 checks passing (DRC, LVS, routing, hold, port skew and gate-level simulation among
-them), `rebuilt` failing on the committed abstract of r13, and setup, slew and clock-pin slew open
-(runs/r19_closure.rst). No run of the present RTL is signed off. Run p22 is the test command on a
-clean checkout of commit eb53652 (runs/p22_ci.rst).
+table only as the last routed result of that RTL. Run r21 (runs/r21_route.rst) is the flow of the
+new RTL from the floorplan on commit 3bfe016, with the core widened to 0.54 um from the west and
+east die edges so that the starting utilization is 55.6%: placement, clock tree and global
+routing without overflow (setup -11.1 ps, hold +9.8 ps at that stage), then detailed routing,
+which stops after its pass 3 (ROUTE_LAST_PASS) and leaves its last violations to the routed
+repair's route. Run r20, the same RTL on the narrower core, never finished detailed routing. Run
+r13 (commit bc3a98e with the global-route settings of cfa500f) was the first run routed to its
+end; r14 to r19 are routed repairs of it, and r19's full `signoff run` is SIGNOFF FAIL with 25
+checks passing (DRC, LVS, routing, hold, port skew and gate-level simulation among them),
+`rebuilt` failing on the committed abstract of r13, and setup, slew and clock-pin slew open
+(runs/r19_closure.rst). No run of the present RTL is signed off. Run p23 is the test command on a
+clean checkout of commit 3bfe016 (runs/p23_ci.rst).
 Every figure through the SRAMs rests on their typical-only Liberty view with a 10% derate, and
 is an estimate.
 
@@ -86,13 +88,13 @@ patched copy (`make rev2-bench`, `make rev2-fault`), which pass, with the run `c
 database (run e1: 72 flops and 8,853 gates added, 7,628 removed, 21 existing cells moved,
 sign-off's equivalence and frozen checks pass).
 
-Open: the whole layout of the present RTL. Run r20 (runs/r20_route.rst) is in detailed routing;
+Open: the whole layout of the present RTL. Run r21 (runs/r21_route.rst) is in detailed routing;
 its routed repair (`make route-eco`, two passes, specification 7.8), the views, the committed
 abstract (still r13's), the full sign-off and revision 2's ECO and sign-off have not run on it.
-On the machine of r20, detailed routing of the base takes about five hours (passes 0 to 8 took
-303 minutes, 1.3 to 1.6 times r13's), and each repair pass's route is expected to take longer
-than r19's 2.5 hours; with `build/` kept, `make signoff` resumes at the first stage whose stamp
-does not match. From a clean checkout the whole chain takes longer than one session. The sign-off items that r19 left open (setup
+On the machine of r20 and r21, detailed routing of the base took about five hours to pass 8 in
+r20 (1.3 to 1.6 times r13's minutes), so the base route now stops after pass 3, and each repair
+pass's route is expected to take longer than r19's 2.5 hours; with `build/` kept, `make signoff`
+resumes at the first stage whose stamp does not match. From a clean checkout the whole chain takes longer than one session. The sign-off items that r19 left open (setup
 -55.0 ps on B's pick grant into the bank state logic, 39 slew pins, 60 clock pins over 60 ps below
 the shared registers' leaves, the abstract) stand in signoff/pending as r19's until a run of the
 present RTL replaces them. Commit 6d23cd8 (leaves that the clock step moves are exempt from the
@@ -119,7 +121,9 @@ repaired nets (10,237 after its first pass in r14) and takes about two hours for
 of it in passes over the whole block (r19: 2 h 29 min for 413 nets); it can stop with DRT-1231
 on nets that repair did not touch, and the stage then clears those cells' nets and routes again
 in a new process. Slew repair in the routed repair's rounds leaves the same two pins each round,
-so the rounds run three times without effect. `make signoff` skips the sign-off of the routed
+so the rounds run three times without effect. The base route stops after pass 3 with its last
+violations (1,044 in r20's route at that pass), and the routed repair's route must clear them as
+well; that has not run on this RTL. `make signoff` skips the sign-off of the routed
 repair when `make route-eco` fails, and revision 2 when the repair's database is missing. A read can wait without limit behind a write stream that keeps the write queue above its
 low mark, in both revisions, which is left to the QoS policy. The placed cell count is 1.5 times
 the plan's estimate (doc/specification.rst, section 7.1). The log copy's read lags the log by two
@@ -151,7 +155,7 @@ signoff/pending; own checks use keys without a colon there.
 | `make ci` | the CI checks above |
 | `make synth`, `make floorplan`, `make place` | the flow stages, restartable from the stage that changed |
 | `make cts`, `make grt` | clock tree and global routing at SS and FF |
-| `make route`, `make final` | detailed routing, the final report, GDS and the routed picture; with ROUTE_LAST_PASS=N detailed routing stops after its pass N, counted from 0, violations left |
+| `make route`, `make final` | detailed routing, the final report, GDS and the routed picture; detailed routing stops after its pass ROUTE_LAST_PASS (3), counted from 0, with its violations left for the routed repair's route; ROUTE_LAST_PASS= lets it run to its end |
 | `make route-eco` | the routed repair in two passes: the routed base on sign-off's parasitics (ECO_SIGNOFF) into closure_1, whose parasitics `signoff run --only parasitics` then extracts, and closure_1 on those into closure; each pass re-places far clock subtrees and leaves, repairs slew, setup and hold, routes the changed nets again (detailed route in a process of its own per start), fills and writes the final report, the second also the GDS; each kept by its content stamp (`make route-eco-stamp`) |
 | `make route-eco-pass FLOW_VARIANT=A ECO_VARIANT=B ECO_SIGNOFF=DIR` | one pass of the routed repair from variant A into variant B on the parasitics in DIR (run r19: closure_a into closure2) |
 | `make views`, `make abstract` | the hand-off views of a variant (GDS, netlist, LEF, SPEF, Liberty at SS, TT and FF, SDC of each mode) and the copy of its LEF and Liberty for committing |
