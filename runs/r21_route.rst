@@ -97,6 +97,11 @@ Pick grant           +1.6       +0.2
 Bank state           -1.5       +1.4
 ===================  =========  =========
 
+``signoff run --only crossings,structure -D stage=5_1_grt`` on the global-route database passes
+(crossings 8 of 8, 129 s), with the reasons of commit 43f715b, and so does ``signoff run --only
+gatesim -D stage=5_1_grt`` (24 of 24: the 12 bench runs on the synthesized and on the
+global-route netlist, 1,141 s on one thread beside detailed routing).
+
 .. image:: r21_congestion.png
    :width: 350
 
