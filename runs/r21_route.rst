@@ -108,3 +108,38 @@ global-route netlist, 1,141 s on one thread beside detailed routing).
 *Routing resource usage after global routing (the stage's congestion picture, reduced to 700
 pixels wide). The channel and the middle of both regions run at 80 to 100%; the strip north of
 the keep-out, the corridors and the east edge stay under 60%.*
+
+Detailed routing and finish
+===========================
+
+Detailed routing started at 07:56 UTC on 14 threads, with its last pass set to 3
+(``ROUTE_LAST_PASS``, commit 7376648), and ended at 11:00 UTC (3 h 5 min, peak 34.4 GB). Pin
+access took 8 minutes. Violations after each pass:
+
+======  ==========  ==========  ==========================
+Pass    Violations  Minutes     r20 (violations, minutes)
+======  ==========  ==========  ==========================
+0       47,023      31.8        43,201, 47.0
+1       12,317      54.7        11,713, 64.3
+2       10,367      50.7        11,008, 56.4
+3        1,041      41.6         1,044, 38.6
+======  ==========  ==========  ==========================
+
+The route has 795,794 um of wire and 1,115,226 vias. Of the 1,041 markers left, 386 lie at x 40 to
+60 um, y 50 to 60 um (B's bank state rows, about 10 um west of r20's cluster) and 196 at x 60 to
+80 um, y 100 to 110 um (A's); 348 involve a clock net. The kinds are end-of-line keep-out (359),
+metal spacing (308) and shorts (198). The routed repair's detailed route is to clear them
+(specification 7.8); that has not run yet.
+
+The finish stage (fill, the flow's own extraction and final report, GDS) ended at about 11:35
+UTC. Its report gives setup -97.9 ps (TNS -20.1 ns) at SS before any routed repair (r13 before
+repair: -85.9 ps).
+
+.. image:: r21_final.png
+   :width: 350
+
+*r21's final database with its signal wires (``flow/picture.tcl`` with PICTURE_ROUTES = 1,
+reduced to 700 pixels wide).*
+
+Not run on r21: sign-off's extraction, the routed repair, the views, the own checks after
+routing and the full sign-off.

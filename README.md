@@ -24,8 +24,8 @@ table only as the last routed result of that RTL. Run r21 (runs/r21_route.rst) i
 new RTL from the floorplan on commit 3bfe016, with the core widened to 0.54 um from the west and
 east die edges so that the starting utilization is 55.6%: placement, clock tree and global
 routing without overflow (setup -11.1 ps, hold +9.8 ps at that stage), then detailed routing,
-which stops after its pass 3 (ROUTE_LAST_PASS) and leaves its last violations to the routed
-repair's route. Run r20, the same RTL on the narrower core, never finished detailed routing. Run
+which stopped after its pass 3 (ROUTE_LAST_PASS) with 1,041 violations left to the routed repair's
+route, 795,794 um of wire, and setup -97.9 ps at SS in the finish report before repair. Run r20, the same RTL on the narrower core, never finished detailed routing. Run
 r13 (commit bc3a98e with the global-route settings of cfa500f) was the first run routed to its
 end; r14 to r19 are routed repairs of it, and r19's full `signoff run` is SIGNOFF FAIL with 25
 checks passing (DRC, LVS, routing, hold, port skew and gate-level simulation among them),
@@ -88,7 +88,7 @@ patched copy (`make rev2-bench`, `make rev2-fault`), which pass, with the run `c
 database (run e1: 72 flops and 8,853 gates added, 7,628 removed, 21 existing cells moved,
 sign-off's equivalence and frozen checks pass).
 
-Open: the whole layout of the present RTL. Run r21 (runs/r21_route.rst) is in detailed routing;
+Open: the whole layout of the present RTL. Run r21 (runs/r21_route.rst) has its routed base;
 its routed repair (`make route-eco`, two passes, specification 7.8), the views, the committed
 abstract (still r13's), the full sign-off and revision 2's ECO and sign-off have not run on it.
 On the machine of r20 and r21, detailed routing of the base took about five hours to pass 8 in
