@@ -80,6 +80,7 @@ r21  ff4898a     20          CTS        +0.8      0        +10.5   n/a       n/a
 r21  ff4898a     20          GRT (36)   -11.1     -17.1    +9.8    0         n/a   n/a     n/a
 p23  3bfe016     20          CI (37)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 r21  ff4898a     20          DRT (38)   -97.9     -20088   n/a     n/a       1041  n/a     n/a
+p24  328c885     20          CI (39)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -220,6 +221,10 @@ r21's clock tree and global routing, pass; its placement equals r21's (runs/p23_
 (38) r21's detailed routing, stopped after pass 3 by ROUTE_LAST_PASS with 1,041 violations left
 for the routed repair; slack from the finish stage's report on the flow's own extraction, before
 repair (runs/r21_route.rst).
+
+(39) Run p24: the test command (``.ci/run``, empty HOME, nice 5) on a clean checkout of commit
+328c885 (the base route's cap of pass 3), about 54 minutes beside r21's finish stage, pass; its
+placed database's sha1 begins 72a8c2edad0459358d33 (r21's: 72a8c2edad0459358d33).
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
