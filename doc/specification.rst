@@ -526,12 +526,12 @@ core logic is in reset and the synchronized ``ring_ready`` is 0, the held copy f
 it is defined by the power-up reset of section 2.3.
 
 A ring reset holds the acknowledge at 0. If the acknowledge was 1, the core side loads its held
-copy once more when the 0 reaches it, a few core cycles after ``ring_ready`` falls. It then keeps
+copy once more when the 0 reaches it, about one ring cycle after ``ring_ready`` falls. It then keeps
 the held copy for the rest of the reset, since its request stays 1. The updates at the first three
 ring edges at which ``ring_ready`` is 1 again (four when a synchronizer's first stage resolves late)
 therefore capture the log as it stood within two ring cycles of the fall of ``ring_ready`` (three
 when a first stage resolves late), or the cleared log if the core logic was in reset meanwhile,
-however long the ring reset lasted, and an error logged during the reset is not yet seen. The first of those edges takes that held copy, and
+however long the ring reset lasted, and an error logged later in the reset is not yet seen. The first of those edges takes that held copy, and
 the core loads the present log when it sees the acknowledge; from the next take on, the bound
 above holds.
 
