@@ -669,6 +669,13 @@ only, and B's is 0.7 ps short of it. The placed slack of the pick and bank paths
 100 ps between placements of one floorplan (runs r11 to r13), and the tree's repair recovers it.
 SLVT cells are 18.0% of all cells in the test command's placement.
 
+Repair on global-route parasitics works to a setup margin of 30 ps and to 20% below the slew and
+capacitance limits (``flow/grt_setup.tcl``; runs to r23 repaired to 0 ps and to the limits),
+because routed, extracted wires read slower than global routing's estimate: by 30 to 70 ps on the
+pick, bank and eligibility paths in run r13, and in run r21 setup went from -11.1 ps after global
+routing to -97.9 ps on the routed base's sign-off parasitics, with 645 slew violations there.
+Each such violation is a net that the routed repair (section 7.8) changes and routes again.
+
 7.6 Scan
 --------
 
