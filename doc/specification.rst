@@ -774,7 +774,12 @@ found and kept placement estimates. It then:
   and each net that repair adds or changes as it makes it) and keeps sign-off's parasitics for
   every other net. Until run r16 those nets carried no wire at all in repair's view: the re-placed
   record subtree's capture clock then arrived early by the wire that routing added, and hold
-  repair left five record registers 13.9 ps short at FF in sign-off;
+  repair left five record registers 13.9 ps short at FF in sign-off. From the repair on, those
+  estimates take the kit's signal wire resistance times 1.5 and its capacitance times 1.15. In
+  run r24 the first pass repaired to +10.1 ps on the kit's values and its routed result read
+  -43.8 ps at SS; estimated again on the kit's values, none of the 203 endpoints that the route
+  left below 0 ps read below +10 ps, with the estimate 51.7 ps above the routed slack at their
+  median. At 1.5 and 1.15 that median was 5.4 ps, and 112 of the 203 read below +10 ps;
 - repairs slew and capacitance, then setup to a 10 ps margin, since placement estimates read
   lower than extracted routed wires, then hold to a 5 ps margin. Repair takes the cells
   that every flow stage takes (the flow's dont-use list). While setup and hold are repaired, the

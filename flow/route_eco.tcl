@@ -150,6 +150,36 @@ foreach {corner spef} $::eco_spefs {
 }
 ::eco_summary clock
 
+# Nets that repair adds or changes are estimated from their cells' places,
+# and the kit's signal wire RC (setRC.tcl) reads low against their routed,
+# extracted wires. In run r24 the first pass repaired to +10.1 ps on those
+# estimates and the routed result read -43.8 ps at SS; with its 800 changed
+# nets estimated again on the kit's RC, none of the 203 endpoints that the
+# route left below 0 ps read below +10 ps, and the estimate was 51.7 ps
+# above the routed slack at the median of those endpoints (26.3 ps over
+# every endpoint within 80 ps of failing). With the signal wire's resistance
+# 1.5 times and its capacitance 1.15 times the kit's, the median over those
+# endpoints was 5.4 ps above the routed slack and 112 of the 203 read below
+# +10 ps; with 2 and 1.25 it was 18.9 ps below. From here on every estimate,
+# repair's own included, takes the scaled values. Wires that sign-off
+# extracted keep their parasitics.
+set ::eco_wire_r_scale 1.5
+set ::eco_wire_c_scale 1.15
+proc ::scale_signal_wire_rc {} {
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $file]
+  close $file
+  if {![regexp {set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $text - r c]} {
+    utl::error FLW 1026 "No signal wire RC (set_wire_rc -signal) in $::env(PLATFORM_DIR)/setRC.tcl."
+  }
+  set r_scaled [expr {$r * $::eco_wire_r_scale}]
+  set c_scaled [expr {$c * $::eco_wire_c_scale}]
+  set_wire_rc -signal -resistance $r_scaled -capacitance $c_scaled
+  utl::info FLW 1025 [format "Changed nets are estimated with signal wire RC %.5g and %.5g (%.2f and %.2f times the kit's)." \
+    $r_scaled $c_scaled $::eco_wire_r_scale $::eco_wire_c_scale]
+}
+::scale_signal_wire_rc
+
 # The read eligibility endpoints, which revision 2's starvation cap joins,
 # keep ECO_READ_RESERVE of setup slack (specification 7.5). During repair a
 # maximum delay of the clock period less the reserve stands on them: OpenSTA
