@@ -85,6 +85,9 @@ r22  ff4898a     20          repair(40) n/a       n/a      n/a     n/a       n/a
 r23  ff4898a     20          CTS (41)   +0.8      0        +10.5   n/a       n/a   n/a     n/a
 p25  439d4fe     20          CI (42)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 r23  ff4898a     20          GRT (43)   -51.2     -3856    -18.9   0         n/a   n/a     n/a
+r24  ff4898a     20          GRT (44)   -6.4      -24      +0.1    0         n/a   n/a     n/a
+r24  ff4898a     20          DRT (45)   -67.1     -6688    -15.3   n/a       738   n/a     n/a
+r24  ff4898a     20          repair(46) -43.8     -3584    -1.3    n/a       0     85,533  12,676
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -249,8 +252,24 @@ routing, pass; its placed database's sha1 begins 72a8c2edad0459358d33 (r21's and
 of resources (r21: 48.55%), 948,468 um (r21: 957,305 um); the flow's report after its repair
 gives setup -51.2 ps at B's bank state (r21: -11.1 ps) and hold -18.9 ps at FF on
 ``u_sched_b/u_payload/u_sram_read2`` (r21: +9.8 ps on the same macro's other clock pin), with 75
-violator lines in the report against r21's 40; the repair added 12 hold buffers. Why the
-estimates moved is not read yet (runs/r22_closure.rst, last section).
+violator lines in the report against r21's 40; the repair added 12 hold buffers. The stage's
+setup repair had ended at +0.2 ps on its estimates with no margin; the detailed placement and
+incremental global route after it took B's bank state to -51.2 ps (runs/r24_route.rst).
+
+(44) Run r24's global route (commit 299f06a): repair on global-route parasitics to a 30 ps setup
+margin and 20% below the slew and capacitance limits, on r23's placement, tree and global route;
+the groups after the stage's last incremental route are all at +24.9 ps or more
+(runs/r24_route.rst).
+
+(45) r24's detailed route, stopped after pass 3 with 738 violations (r21: 1,041), in 56.5 minutes
+on 14 threads (r21: 3 hours 5 minutes); the timing figures are the flow's finish report at SS
+(its own extraction, which equals sign-off's here: -67.1 ps in both).
+
+(46) r24's first routed repair pass (variant closure_1, flow/route_eco.tcl of commit 2210b66):
+800 nets changed, detailed route clean after pass 8 of its second start (the first stopped on
+DRT-1231); figures of its full sign-off run (SIGNOFF OPEN, 25 checks pass, DRC and LVS among
+them). Its second pass was stopped in its repair after commit 45a8f46 changed the estimate of the
+changed nets (runs/r24_route.rst).
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
@@ -272,4 +291,5 @@ p18_ci.rst (the test command on commit 077c3c0), r20_route.rst (the flow from sy
 log copy), p20_ci.rst (the test command on commit 0136bb9), p22_ci.rst (the same on commit
 eb53652), r21_route.rst (the flow from the floorplan with the wider core), p23_ci.rst (the test
 command on commit 3bfe016) and r22_closure.rst (the routed repair of r21, stopped in its route,
-with the revision 2 ECO trial on r21's global-route database).
+with the revision 2 ECO trial on r21's global-route database) and r24_route.rst (global routing
+with repair margins, the base route, the first routed repair pass and its sign-off).

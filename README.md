@@ -30,39 +30,47 @@ route, 795,794 um of wire, and setup -97.9 ps at SS in the finish report before 
 (DRT-1231 in pass 2, then stopped by hand in the restart) and wrote no database. Run r23 is the
 flow again from the clock tree on r21's placement, with every clock net on the default routing
 rules (commit 439d4fe), since the routes' last markers gathered on the bank rows' double-spaced
-gated clocks. Run r20, the same RTL on the narrower core, never finished detailed routing. Run
+gated clocks. Run r24 (runs/r24_route.rst, commit 299f06a) is r23 with global routing's repair
+to a 30 ps setup margin and 20% below the slew and capacitance limits: its groups read +24.9 ps or
+more after that stage, its base route took 56.5 minutes to pass 3 (738 violations left), and the
+routed repair's first pass (variant closure_1) routed clean; the full `signoff run` on closure_1
+is SIGNOFF OPEN with 25 checks passing (DRC, LVS, routing, equivalence and gate-level simulation
+among them) and setup -43.8 ps at SS, hold -1.3 ps at FF, 21 slew pins, 2 clock pins and the
+abstract open. Commit 45a8f46 then changed the repair's estimate of the nets it changes, so both
+repair passes run again. Run r20, the same RTL on the narrower core, never finished detailed routing. Run
 r13 (commit bc3a98e with the global-route settings of cfa500f) was the first run routed to its
 end; r14 to r19 are routed repairs of it, and r19's full `signoff run` is SIGNOFF FAIL with 25
 checks passing (DRC, LVS, routing, hold, port skew and gate-level simulation among them),
 `rebuilt` failing on the committed abstract of r13, and setup, slew and clock-pin slew open
-(runs/r19_closure.rst). No run of the present RTL is signed off. Run p23 is the test command on a
+(runs/r19_closure.rst). No run of the present RTL is signed off; closure_1 is not the hand-off
+variant, and its figures below are marked so. Run p23 is the test command on a
 clean checkout of commit 3bfe016 (runs/p23_ci.rst).
 Every figure through the SRAMs rests on their typical-only Liberty view with a 10% derate, and
 is an estimate.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | sign-off -55.0 ps after the second repair pass, 428 of 20,102 endpoints (TNS -9.37 ns), B's pick grant into the bank state logic (r18: -114.5 ps; r14: -142.7 ps; r13 before repair: -85.9 ps) | run r19; open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off +2.5 ps after the second repair pass (r18: -10.4 ps; r14: +1.6 ps); 3,196 hold buffers after the tree, 1,068 of them on scan inputs (r7: 7,590, 5,929) | runs r19, r14 |
-| Eligibility reserve for the ECO | 40 ps, from the routed database | +71.2 ps (A) and +17.3 ps (B) on r14's extracted wires with the sign-off constraints (r13: +22.4 and +20.0 ps); the cap's term takes about 40 ps (run e1) | runs r14, e1; open |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | sign-off -43.8 ps on closure_1 (first repair pass), 205 of 20,270 endpoints (TNS -3.58 ns), B's pick grant into the bank state logic (routed base before repair -67.1 ps; old RTL, r19 after two passes: -55.0 ps) | run r24; open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off -1.3 ps on one scan input of closure_1 (old RTL, r19 after two passes: +2.5 ps); 3,196 hold buffers after the tree, 1,068 of them on scan inputs (r7: 7,590, 5,929) | runs r24, r19, r14; open |
+| Eligibility reserve for the ECO | 40 ps, from the routed database | +51.9 ps (A) and +54.0 ps (B) on closure_1's extracted wires with the sign-off constraints (`make final-paths`; old RTL, r14: +71.2 and +17.3 ps); the cap's term takes about 40 ps (run e1) | runs r24, r14, e1; open until the hand-off variant shows it |
 | Row-hit throughput per sub-channel | 28.8 GB/s for read row hits in three or more bank groups; writes are limited by t_ccd_l_wr to eight WR per t_ccd_l_wr cycles (25.6 GB/s at the reset values) | 28.803 GB/s (A and B); revision 2 at L = 63: 28.803 GB/s | bench runs workload and cap_workload |
-| Placed cells | about 52,000; at most 104,000 | 78,844 placed with scan; 84,572 after the routed repair; 73,986 logic cells synthesized (sign-off's count, buffers aside) | runs r13, r14 |
+| Placed cells | about 52,000; at most 104,000 | 85,533 in closure_1 (sign-off's count); 74,271 logic cells synthesized (sign-off's count, buffers aside) | run r24 |
 | SLVT share | at most 25% | 18.1% of all cells placed | run r21, check_floorplan.py |
 | Outline | about 1.2:1, 54% start; die at most 21,000 um2 | 132.432 x 158.486 um die (20,988.6 um2), core 131.33 x 156.06 um (1.188), 55.6% start | run r21, check_floorplan.py |
 | Keep-out | 15 x 15 um south-west | placement and M1-M7 routing blockage, empty | run p8, check_floorplan.py |
 | Region channel | at least 4 um, shared logic only | 5.40 um, no scheduler cell in it | run p8, check_floorplan.py |
 | Layers | M1 to M7 | M2 to M7 signal, M7 top supply | flow/config.mk |
-| Global routing | no overflow | 0 overflowing edges after 9 extra iterations, 46.8% of resources (r11: 0 after 29; r12: 643 edges left) | runs r13, r11, r12 |
-| Detailed routing | no violation | 0 after pass 11 (44,460 after pass 0), 771,422 um of wire; after the second repair pass 0 after pass 8 (7,122 after pass 0, 413 nets changed), 775,923 um; sign-off's routing check passes | runs r13, r19 |
-| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; port skew 48.3 ps against 55.6 ps at SS after the second repair pass (r14: 44.4 ps; r13: 61.7 ps) | runs r19, r14 |
+| Global routing | no overflow | 0 overflowing edges after 11 extra iterations, 47.6% of resources (r13: 0 after 9; r11: 0 after 29; r12: 643 edges left) | runs r23 and r24, r13, r11, r12 |
+| Detailed routing | no violation | base stopped after pass 3 with 738 (41,230 after pass 0); the first repair pass's route 0 after pass 8 (9,098 after pass 0, 800 nets changed), 794,801 um; sign-off's routing check passes on closure_1 | run r24 |
+| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; port skew 38.8 ps against 55.6 ps at SS on closure_1 (old RTL, r19: 48.3 ps) | runs r23, r24 |
 | Fault detection | within 6 cycles of B's command | at most 1 cycle, 339 faults, none missed; revision 2: 368 faults with 29 in the cap's registers, none missed, 2 of the 29 latent | make fault-inject, make rev2-fault |
-| Scan | full scan, chains within 10%, at most 700 | 24 chains of 372 to 407 flops; shift simulation passes on r19's final netlist (9,645 flops, 830 shift cycles) | run r19, own checks |
+| Scan | full scan, chains within 10%, at most 700 | 24 chains of 402 to 421 flops; shift simulation passes on closure_1's netlist (9,729 flops, 858 shift cycles) | runs r20, r24, own checks |
 | No unknown control output after reset | none | none from core cycle 6, both revisions | scripts/four_state_sim.py |
-| Logic checks | structure, crossings, equivalence, RTL | pass on r19's routed netlist; gate-level simulation passes (24 of 24) | run r19, sign-off |
-| IR drop | 2% per rail at 1.5 mW per SRAM | 1.34% VDD, 0.95% VSS | run r19, sign-off |
-| DRC and LVS | clean | no marker beyond a stock block's (34,009 in the stock rules, on the tool's sample of 45 of 224 windows); no short, 0 of 84,881 nets open | run r19, sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew over 0.32 ns on 39 pins at SS (worst 0.41 ns at two scan enable buffers' inputs); clock-pin slew up to 119.2 ps against 60 ps at TT on 60 pins below the shared registers' leaves, which the region hook put back into region B | run r19; open |
-| Power on the workload | for information | 95.3 mW at TT (r14: 77.7 mW of it in the SRAMs) | runs r19, r14, sign-off |
+| Logic checks | structure, crossings, equivalence, RTL | pass on closure_1's routed netlist; gate-level simulation passes (24 of 24) | run r24, sign-off |
+| IR drop | 2% per rail at 1.5 mW per SRAM | 1.27% (8.9 mV) on closure_1 (old RTL, r19: 1.34% VDD, 0.95% VSS) | run r24, sign-off |
+| DRC and LVS | clean | closure_1: no marker beyond a stock block's (32,588 in the stock rules); LVS passes (7 of 7) | run r24, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | closure_1: slew over 0.32 ns on 21 pins at SS (worst 0.368 ns in A's rank logic) and 38 at FF; clock-pin slew 63.6 ps against 60 ps at TT on 2 pins of the ring's log request synchronizer (old RTL, r19: 39 pins, 60 clock pins up to 119.2 ps) | run r24; open |
+| Power on the workload | for information | 95.5 mW at TT on closure_1, 77.7 mW of it in the SRAMs | run r24, sign-off |
 | Line and branch coverage | 90% | 99.5% lines, 98.9% branches; revision 2: 99.5%, 99.0% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; revision 2: 28 of 30, 20 of 20 | signoff mutants |
 
@@ -93,26 +101,22 @@ patched copy (`make rev2-bench`, `make rev2-fault`), which pass, with the run `c
 database (run e1: 72 flops and 8,853 gates added, 7,628 removed, 21 existing cells moved,
 sign-off's equivalence and frozen checks pass).
 
-Open: the whole layout of the present RTL. Run r23 (the clock tree on default routing rules,
-runs/runs.rst notes 41 and 43) has its clock tree and global route, without overflow but with
-setup -51.2 ps and hold -18.9 ps after the stage's repair (r21: -11.1 ps and +9.8 ps), not yet
-understood, so it has not gone on to detailed routing; its detailed route, the routed repair
-(`make route-eco`, two passes, specification 7.8), the views, the committed abstract (still
-r13's), the full sign-off and revision 2's ECO and sign-off have not run on it. The repair's
-setup repair in each legalization round (commit 2210b66) has run only as a trial on placement
-estimates (run r22: -43.6 ps to +10.7 ps), not through a route. Revision 2's ECO ran as a trial
-on r21's global-route database, and the revision 2 configuration's crossings and structure pass
-there (run r22); gate-level simulation and equivalence did not run on it.
-On the machine of r20 and r21, detailed routing of the base took about five hours to pass 8 in
-r20 (1.3 to 1.6 times r13's minutes), so the base route now stops after pass 3, and each repair
-pass's route is expected to take longer than r19's 2.5 hours; with `build/` kept, `make signoff`
-resumes at the first stage whose stamp does not match. From a clean checkout the whole chain takes longer than one session. The sign-off items that r19 left open (setup
--55.0 ps on B's pick grant into the bank state logic, 39 slew pins, 60 clock pins over 60 ps below
-the shared registers' leaves, the abstract) stand in signoff/pending as r19's until a run of the
-present RTL replaces them. Commit 6d23cd8 (leaves that the clock step moves are exempt from the
-region hook) and the rounds' early end (commit b8d1c6f) have not run on a routed database. The
-40 ps eligibility reserve was not met on B's routed wires in r14 (+17.3 ps), and revision 2 has
-no database, no views and no sign-off. Release 1.0 is not done, and the design is not signed off.
+Open: the signed-off layout of the present RTL, in both revisions. Run r24 (runs/r24_route.rst)
+has the base route and the routed repair's first pass (closure_1), whose full sign-off leaves
+setup -43.8 ps at SS on 205 endpoints, hold -1.3 ps at FF on one, 21 slew pins at SS, 2 clock pins
+over 60 ps at TT, the abstract (still r13's) and the recorded figures open. The first pass's
+estimate of the nets it changed read 51.7 ps above their routed slack at the median of the
+failing endpoints; commit 45a8f46 scales the signal wire RC of those estimates (specification 7.8),
+which a trial of the pass's repair on r24's base has run (1,128 nets changed in its first round),
+but no route of it has. Both repair passes (`make route-eco`), the views, the full sign-off of
+closure, the abstract (`make abstract`), signoff/pending from that run (it still holds r19's rows,
+of the old RTL) and revision 2's ECO and sign-off have not run since. Revision 2's ECO ran as a
+trial on r21's global-route database, where the revision 2 configuration's crossings and structure
+pass (run r22); gate-level simulation and equivalence did not run on it.
+With the tree on the default routing rules the base route to pass 3 took 56.5 minutes in r24 and
+each repair pass about 1 hour 45 minutes (repair 45 minutes, route 46 minutes in two starts,
+finish 10), so with `build/` kept to r24's global route the rest of the base revision's chain is
+about five hours; `make signoff` resumes at the first stage whose stamp does not match. Release 1.0 is not done, and the design is not signed off.
 
 Known weaknesses: the placed slack of the pick and bank paths moves by more than 100 ps between
 placements (r11 +88.4 ps, r12 -134.3 ps, r13 -119.9 ps on the same floorplan), and repair after
@@ -127,19 +131,25 @@ core reset can load A and B differently; the ring master must avoid it (design r
 model does not log the payload-uncorrectable cause. No mutant of the mutant run fell on the cap,
 and the 12 older cap faults on `cap_hit_stream` still count a fault without effect as a pass
 (the 17 of `cap_fault_inject` list it as latent). The extracted routed wires of r13 are 30 to 70 ps slower than global routing's estimate on the
-pick, bank and eligibility paths, so global routing's slack overstates what routing keeps. The
-incremental detailed route of the routed repair starts with thousands of violations around the
-repaired nets (10,237 after its first pass in r14) and takes about two hours for 801 nets, most
-of it in passes over the whole block (r19: 2 h 29 min for 413 nets); it can stop with DRT-1231
-on nets that repair did not touch, and the stage then clears those cells' nets and routes again
-in a new process. Slew repair in the routed repair's rounds leaves the same two pins each round,
+pick, bank and eligibility paths, so global routing's slack overstates what routing keeps; global
+routing's repair keeps a 30 ps margin for it since r24, a margin that the broadcast nets of the
+bank state may still exceed. The routed repair's estimate of the nets that it changes read 51.7 ps
+above their routed slack at the median of r24's failing endpoints; the scaled estimate of commit
+45a8f46 is calibrated on that one pass, and the route also moves wires of unchanged nets around
+its markers, which no estimate follows. The incremental detailed route of the routed repair
+starts with thousands of violations around the repaired nets (9,094 after its first pass in
+r24); it can stop with DRT-1231 on a pin of a cell whose nets repair did not change (in pass 2 in
+r22 and r24), and the stage then clears those cells' nets and routes again in a new process,
+which in r24 routed clean after pass 8. The clock step of the routed repair moves leaf buffers
+of the shared registers that the tree left 27 to 84 um from their registers in each pass (21 in
+r24's first pass, 16 more in its second), since the tree places them so. Slew repair in the routed repair's rounds leaves the same two pins each round,
 so the rounds run three times without effect. Repair leaves some new buffers of the shared
 logic's long nets (comparator, skew monitor, ring) inside a region, and legalization then moves
 them up to 86 um to the channel or the strip, where the shared area is full (run r22). The
 revision 2 ECO stopped once after its repair on a cell handle kept from before repair, cause not
 found; it now looks the cells up by name. The base route stops after pass 3 with its last
-violations (1,044 in r20's route at that pass), and the routed repair's route must clear them as
-well; that has not run on this RTL. `make signoff` skips the sign-off of the routed
+violations (738 in r24), and the routed repair's route clears them with its own (r24's first
+pass). `make signoff` skips the sign-off of the routed
 repair when `make route-eco` fails, and revision 2 when the repair's database is missing. A read can wait without limit behind a write stream that keeps the write queue above its
 low mark, in both revisions, which is left to the QoS policy. The placed cell count is 1.5 times
 the plan's estimate (doc/specification.rst, section 7.1). The log copy's read lags the log by two
