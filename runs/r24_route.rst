@@ -185,3 +185,22 @@ the 40 ps reserve; write eligibility +115.3 and +58.2 ps; pick grant +11.7 and +
 -15.5 and -43.8 ps.
 
 The layout picture of closure_1 is runs/r24_closure_1.png.
+
+Trial of the scaled estimate
+============================
+
+A trial ran flow/route_eco.tcl of commit 45a8f46 alone (no detailed route) on r24's routed base
+and its sign-off parasitics, into the scratch variant ``trial24``, 03:46 to about 04:35 UTC:
+
+- The estimates took the signal wire RC 0.048473 and 0.19932 (1.5 and 1.15 times the kit's,
+  FLW-1025). Repair reached +6.6 ps (kit's values in the first pass: +4.7 ps), the first
+  legalization took it to -50.5 ps, and the rounds repaired to +10.2 ps and held it.
+- Repair inserted 36 setup buffers and 22 hold buffers at first, then 67 slew and 86 hold buffers
+  in round 1, and 21 hold buffers in round 2.
+- In round 2's legalization 9 cells found no free site (DPL-0036); the stage freed the 736
+  existing cells within 5 um of them, then, with one cell still unplaced, the 3,471 within 20 um.
+  The changed nets went from 1,128 after round 1 to 1,428 (first pass: 800), all of which lose
+  their wires.
+
+The trial's database was not routed. More changed nets mean a longer repair route than the first
+pass's 46 minutes, and a freed neighbourhood of 20 um moves cells that timing did not ask to move.
