@@ -107,8 +107,9 @@ setup -43.8 ps at SS on 205 endpoints, hold -1.3 ps at FF on one, 21 slew pins a
 over 60 ps at TT, the abstract (still r13's) and the recorded figures open. The first pass's
 estimate of the nets it changed read 51.7 ps above their routed slack at the median of the
 failing endpoints; commit 45a8f46 scales the signal wire RC of those estimates (specification 7.8),
-which a trial of the pass's repair on r24's base has run (1,128 nets changed in its first round),
-but no route of it has. Both repair passes (`make route-eco`), the views, the full sign-off of
+which a trial of the pass's repair on r24's base has run (1,428 changed nets at its end against
+800, after one legalization freed 3,471 existing cells within 20 um of a cell without a site), but
+no route of it has. Both repair passes (`make route-eco`), the views, the full sign-off of
 closure, the abstract (`make abstract`), signoff/pending from that run (it still holds r19's rows,
 of the old RTL) and revision 2's ECO and sign-off have not run since. Revision 2's ECO ran as a
 trial on r21's global-route database, where the revision 2 configuration's crossings and structure
