@@ -88,6 +88,7 @@ r23  ff4898a     20          GRT (43)   -51.2     -3856    -18.9   0         n/a
 r24  ff4898a     20          GRT (44)   -6.4      -24      +0.1    0         n/a   n/a     n/a
 r24  ff4898a     20          DRT (45)   -67.1     -6688    -15.3   n/a       738   n/a     n/a
 r24  ff4898a     20          repair(46) -43.8     -3584    -1.3    n/a       0     85,533  12,676
+p26  d3e0a6a     20          CI (47)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -270,6 +271,10 @@ on 14 threads (r21: 3 hours 5 minutes); the timing figures are the flow's finish
 DRT-1231); figures of its full sign-off run (SIGNOFF OPEN, 25 checks pass, DRC and LVS among
 them). Its second pass was stopped in its repair after commit 45a8f46 changed the estimate of the
 changed nets (runs/r24_route.rst).
+
+(47) Run p26: the test command (``.ci/run``, empty HOME, nice 5) on a clean checkout of commit
+d3e0a6a, about 45 minutes beside r24's repair trial, pass; its placed database's sha1 begins
+72a8c2edad0459358d33 (r21's, r23's and r24's).
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
