@@ -81,12 +81,23 @@ proc ::eco_summary {label} {
 
 # Each signal net's pins and their cells' places, so that the nets whose
 # pins were changed or moved by repair lose their wires and are routed again.
+# A cell is named by its footprint, the master without its threshold voltage
+# (R, L, SL): the kit's three libraries draw each cell alike and differ only
+# in the implant layers, so that a threshold voltage swap keeps the cell's
+# place and its nets' wires. Until run r25 such a swap made every net of the
+# cell a changed net: in run r25's second pass, swaps on loads of four nets
+# of 13 to 93 loads on B's bank state path put those nets on placement
+# estimates, and repair read +10.3 ps where the route read -67.9 ps.
+proc ::footprint {master} {
+  regsub {_(R|L|SL)$} $master {} base
+  return $base
+}
 proc ::net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
-      [[$inst getMaster] getName] [$inst getOrient]]
+      [::footprint [[$inst getMaster] getName]] [$inst getOrient]]
   }
   return [lsort $pins]
 }
@@ -160,12 +171,26 @@ foreach {corner spef} $::eco_spefs {
 # every endpoint within 80 ps of failing). With the signal wire's resistance
 # 1.5 times and its capacitance 1.15 times the kit's, the median over those
 # endpoints was 5.4 ps above the routed slack and 112 of the 203 read below
-# +10 ps; with 2 and 1.25 it was 18.9 ps below. From here on every estimate,
-# repair's own included, takes the scaled values. Wires that sign-off
-# extracted keep their parasitics.
-set ::eco_wire_r_scale 1.5
-set ::eco_wire_c_scale 1.15
-proc ::scale_signal_wire_rc {} {
+# +10 ps; with 2 and 1.25 it was 18.9 ps below. Per stage the gap grows with
+# the fanout: over those 800 nets, at 1.5 and 1.15, nets of 20 or more loads
+# read 5.6 ps low at the median and 24.4 ps at the 90th percentile (2 and
+# 1.25: 7.0 ps high, 9.5 ps low), nets of one load 0.1 and 8.1 ps low. The
+# changed nets of ten or more loads therefore take 2 and 1.25, the others
+# 1.5 and 1.15.
+#
+# Repair itself estimates every net of a cell that it touches, also a net
+# that keeps its wires, and its own view is the one that it repairs on; in
+# run r25's second pass it swapped threshold voltages on loads of the four
+# long nets of B's bank state path, and estimated at 1.5 and 1.15 those four
+# nets alone took that path from -65.3 ps to -19.0 ps (their wire
+# capacitance 8 to 30% lower, and on the net of 93 loads the slew at the
+# farthest load about half). Repair's own estimates
+# therefore take 2 and 1.25, and once it ends, the sign-off wires are read
+# again for every net that keeps them (::restore_signoff_wires), so that the
+# rounds and their figures see the extracted wires again.
+proc ::scale_signal_wire_rc {r_scale c_scale} {
+  set ::eco_wire_r_scale $r_scale
+  set ::eco_wire_c_scale $c_scale
   set file [open $::env(PLATFORM_DIR)/setRC.tcl]
   set text [read $file]
   close $file
@@ -175,10 +200,20 @@ proc ::scale_signal_wire_rc {} {
   set r_scaled [expr {$r * $::eco_wire_r_scale}]
   set c_scaled [expr {$c * $::eco_wire_c_scale}]
   set_wire_rc -signal -resistance $r_scaled -capacitance $c_scaled
-  utl::info FLW 1025 [format "Changed nets are estimated with signal wire RC %.5g and %.5g (%.2f and %.2f times the kit's)." \
+  utl::info FLW 1025 [format "Estimates take signal wire RC %.5g and %.5g (%.2f and %.2f times the kit's)." \
     $r_scaled $c_scaled $::eco_wire_r_scale $::eco_wire_c_scale]
 }
-::scale_signal_wire_rc
+::scale_signal_wire_rc 2 1.25
+
+# The sign-off wires again for the nets that keep them, placement estimates
+# for the changed ones (defined below), and repair's scale again
+proc ::restore_signoff_wires {} {
+  foreach {corner spef} $::eco_spefs {
+    read_spef -corner $corner $spef
+  }
+  ::estimate_changed_nets
+  ::scale_signal_wire_rc 2 1.25
+}
 
 # The read eligibility endpoints, which revision 2's starvation cap joins,
 # keep ECO_READ_RESERVE of setup slack (specification 7.5). During repair a
@@ -289,7 +324,7 @@ proc ::legalize_changed {clock_cells} {
     if {$inst eq "NULL"} {
       continue
     }
-    if {[[$inst getMaster] getName] ne $::master_before($name) || $name in $clock_cells} {
+    if {[::footprint [[$inst getMaster] getName]] ne [::footprint $::master_before($name)] || $name in $clock_cells} {
       incr resized
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -446,6 +481,8 @@ proc ::unlock_near {locked names reach_um} {
 # way.
 proc ::estimate_changed_nets {} {
   set count 0
+  set small {}
+  set large {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
       continue
@@ -456,10 +493,23 @@ proc ::estimate_changed_nets {} {
     }
     set sta_net [get_nets -quiet $name]
     if {$sta_net ne ""} {
-      est::estimate_parasitic_net $sta_net
+      if {[llength [$net getITerms]] > 10} {
+        lappend large $sta_net
+      } else {
+        lappend small $sta_net
+      }
       incr count
     }
   }
+  ::scale_signal_wire_rc 1.5 1.15
+  foreach sta_net $small {
+    est::estimate_parasitic_net $sta_net
+  }
+  ::scale_signal_wire_rc 2 1.25
+  foreach sta_net $large {
+    est::estimate_parasitic_net $sta_net
+  }
+  utl::info FLW 1027 "[llength $large] changed nets with ten or more loads are estimated with the larger scale."
   sta::delays_invalid
   utl::info FLW 988 "$count nets changed by repair estimated at their cells' places."
 }
@@ -478,7 +528,7 @@ proc ::estimate_changed_nets {} {
 # trial on r21's routed base with r22's repair, setup repair after the
 # rounds took setup from -43.6 ps to +10.7 ps, and the next legalization
 # kept it.)
-::estimate_changed_nets
+::restore_signoff_wires
 ::eco_summary "placed (changed nets estimated)"
 # A round that leaves setup, hold and the slew and capacitance counts as
 # they were ends the rounds: in run r19 slew repair left the same two pins
@@ -502,7 +552,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
   ::eco_summary "placed (round $round repaired)"
   ::legalize_changed $clock_cells
-  ::estimate_changed_nets
+  ::restore_signoff_wires
   ::eco_summary "placed (round $round legalized)"
 }
 ::report_endpoint_groups stdout
