@@ -774,12 +774,20 @@ found and kept placement estimates. It then:
   and each net that repair adds or changes as it makes it) and keeps sign-off's parasitics for
   every other net. Until run r16 those nets carried no wire at all in repair's view: the re-placed
   record subtree's capture clock then arrived early by the wire that routing added, and hold
-  repair left five record registers 13.9 ps short at FF in sign-off. From the repair on, those
-  estimates take the kit's signal wire resistance times 1.5 and its capacitance times 1.15. In
-  run r24 the first pass repaired to +10.1 ps on the kit's values and its routed result read
-  -43.8 ps at SS; estimated again on the kit's values, none of the 203 endpoints that the route
-  left below 0 ps read below +10 ps, with the estimate 51.7 ps above the routed slack at their
-  median. At 1.5 and 1.15 that median was 5.4 ps, and 112 of the 203 read below +10 ps;
+  repair left five record registers 13.9 ps short at FF in sign-off. From the repair on, the
+  estimates of changed nets with fewer than ten loads take the kit's signal wire resistance times
+  1.5 and its capacitance times 1.15, those of changed nets with ten or more loads, and repair's
+  own, times 2 and 1.25. In run r24 the first pass repaired to +10.1 ps on the kit's values and
+  its routed result read -43.8 ps at SS; estimated again on the kit's values, none of the 203
+  endpoints that the route left below 0 ps read below +10 ps, with the estimate 51.7 ps above the
+  routed slack at their median. At 1.5 and 1.15 that median was 5.4 ps, but per stage the nets
+  of 20 or more loads still read 24.4 ps low at the 90th percentile (2 and 1.25: 9.5 ps). In run
+  r25 the second pass repaired to +10.3 ps and its route read -67.9 ps: repair had swapped
+  threshold voltages on loads of four long nets of B's bank state path, and estimated those four
+  nets alone took the path from -65.3 ps to -19.0 ps. Repair estimates every net of a cell that it
+  touches, also one that keeps its wires; therefore, once repair ends and after each legalization,
+  the sign-off parasitics are read again for every net that keeps its wires (commit 9ac0ccc, not
+  yet run through a full pass);
 - repairs slew and capacitance, then setup to a 10 ps margin, since placement estimates read
   lower than extracted routed wires, then hold to a 5 ps margin. Repair takes the cells
   that every flow stage takes (the flow's dont-use list). While setup and hold are repaired, the
@@ -793,8 +801,10 @@ found and kept placement estimates. It then:
   region's cells as neighbours, since it cannot move into that region's fence; a grouped cell that
   stands outside its fence after legalization is named in the log, moved inside and legalized
   once more. Where a cell finds no free site, the existing cells within 5 um of the free
-  ones, and then within 20 um, are freed as well. The nets whose pins or cells' places changed are
-  then estimated again at their places. Since legalization moves the changed cells (in run r22
+  ones, and then within 20 um, are freed as well. A cell whose threshold voltage alone changed
+  stays locked: the kit's R, L and SL libraries draw each cell alike apart from the implant
+  layers, so such a swap keeps the place and the wires of the cell's nets. The nets whose pins,
+  cells' footprints or places changed are then estimated again at their places. Since legalization moves the changed cells (in run r22
   it took setup from -1.8 ps to -43.0 ps on those estimates), slew and capacitance (10% margin),
   setup (10 ps margin) and hold are then repaired again and the cells legalized again, still
   under the read eligibility reserve, until setup, hold and slew hold, a round changes none of

@@ -89,6 +89,10 @@ r24  ff4898a     20          GRT (44)   -6.4      -24      +0.1    0         n/a
 r24  ff4898a     20          DRT (45)   -67.1     -6688    -15.3   n/a       738   n/a     n/a
 r24  ff4898a     20          repair(46) -43.8     -3584    -1.3    n/a       0     85,533  12,676
 p26  d3e0a6a     20          CI (47)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r25  ff4898a     20          repair(48) -65.3     -3358    -2.9    n/a       0     n/a     n/a
+r25  ff4898a     20          repair(49) -67.9     -2746    -0.4    n/a       0     85,635  12,691
+p27  aad6375     20          CI (50)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+t25  ff4898a     20          repair(51) +3.1      0        +0.2    n/a       0     n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -276,6 +280,22 @@ changed nets (runs/r24_route.rst).
 d3e0a6a, about 45 minutes beside r24's repair trial, pass; its placed database's sha1 begins
 72a8c2edad0459358d33 (r21's, r23's and r24's).
 
+(48) Run r25's first routed repair pass (variant closure_1, commit db2682a, flow/route_eco.tcl of
+commit 45a8f46) on r24's routed base: 1,397 nets changed, route clean in its third start (two
+DRT-1231 stops); figures on its sign-off parasitics (runs/r25_closure.rst).
+
+(49) r25's second pass (variant closure): repair read +10.9 ps on its estimates before routing;
+figures of its full sign-off run (SIGNOFF OPEN, 25 checks pass, DRC and LVS among them), hold at
+FF. The estimate of four long nets whose loads repair had swapped caused the difference; commit
+9ac0ccc changes the pass (runs/r25_closure.rst).
+
+(50) Run p27: the test command (``.ci/run``, empty HOME, nice 5) on a clean checkout of commit
+aad6375 (signoff/pending of run r25), 2,933 seconds beside r25's repair trials, pass.
+
+(51) Trial t25: a third routed repair pass from commit 9ac0ccc on r25's closure and its sign-off
+parasitics (scratch variant t25, not the hand-off); 120 nets changed, route clean in one start;
+figures of the flow's finish report at SS, hold at SS and FF (runs/r25_closure.rst).
+
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
 p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
@@ -297,4 +317,6 @@ log copy), p20_ci.rst (the test command on commit 0136bb9), p22_ci.rst (the same
 eb53652), r21_route.rst (the flow from the floorplan with the wider core), p23_ci.rst (the test
 command on commit 3bfe016) and r22_closure.rst (the routed repair of r21, stopped in its route,
 with the revision 2 ECO trial on r21's global-route database) and r24_route.rst (global routing
-with repair margins, the base route, the first routed repair pass and its sign-off).
+with repair margins, the base route, the first routed repair pass and its sign-off) and
+r25_closure.rst (both routed repair passes on r24's base with the scaled estimate, the full
+sign-off of closure, and trials of commit 9ac0ccc's repair).

@@ -36,41 +36,48 @@ more after that stage, its base route took 56.5 minutes to pass 3 (738 violation
 routed repair's first pass (variant closure_1) routed clean; the full `signoff run` on closure_1
 is SIGNOFF OPEN with 25 checks passing (DRC, LVS, routing, equivalence and gate-level simulation
 among them) and setup -43.8 ps at SS, hold -1.3 ps at FF, 21 slew pins, 2 clock pins and the
-abstract open. Commit 45a8f46 then changed the repair's estimate of the nets it changes, so both
-repair passes run again. Run r20, the same RTL on the narrower core, never finished detailed routing. Run
+abstract open. Run r25 (runs/r25_closure.rst, commit db2682a) ran both repair passes on r24's
+base with commit 45a8f46's scaled estimate and the full `signoff run` on the hand-off variant
+closure: SIGNOFF OPEN with 25 checks passing, setup -67.9 ps at SS, hold -0.4 ps at FF, one slew
+pin, 14 clock pins at TT, the abstract and the recorded figures open. Its second pass had read
++10.9 ps before its route: threshold voltage swaps on loads of four long nets of B's bank state
+path had put those nets on placement estimates. Commit 9ac0ccc changes the pass (swaps keep their
+wires, the sign-off wires are read again after repair, long changed nets take a larger scale);
+a third pass from that commit on closure (trial t25, not the flow's hand-off) routed to +3.1 ps
+setup, TNS 0, hold +0.2 ps and no slew violation in the flow's report. Run r20, the same RTL on the narrower core, never finished detailed routing. Run
 r13 (commit bc3a98e with the global-route settings of cfa500f) was the first run routed to its
 end; r14 to r19 are routed repairs of it, and r19's full `signoff run` is SIGNOFF FAIL with 25
 checks passing (DRC, LVS, routing, hold, port skew and gate-level simulation among them),
 `rebuilt` failing on the committed abstract of r13, and setup, slew and clock-pin slew open
-(runs/r19_closure.rst). No run of the present RTL is signed off; closure_1 is not the hand-off
-variant, and its figures below are marked so. Run p23 is the test command on a
-clean checkout of commit 3bfe016 (runs/p23_ci.rst).
+(runs/r19_closure.rst). No run of the present RTL is signed off; t25 is not the hand-off
+variant, and its figures below are marked so. Run p27 is the test command on a clean checkout
+of commit aad6375 (runs/runs.rst, row 50).
 Every figure through the SRAMs rests on their typical-only Liberty view with a 10% derate, and
 is an estimate.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | sign-off -43.8 ps on closure_1 (first repair pass), 205 of 20,270 endpoints (TNS -3.58 ns), B's pick grant into the bank state logic (routed base before repair -67.1 ps; old RTL, r19 after two passes: -55.0 ps) | run r24; open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off -1.3 ps on one scan input of closure_1 (old RTL, r19 after two passes: +2.5 ps); 3,196 hold buffers after the tree, 1,068 of them on scan inputs (r7: 7,590, 5,929) | runs r24, r19, r14; open |
-| Eligibility reserve for the ECO | 40 ps, from the routed database | +51.9 ps (A) and +54.0 ps (B) on closure_1's extracted wires with the sign-off constraints (`make final-paths`; old RTL, r14: +71.2 and +17.3 ps); the cap's term takes about 40 ps (run e1) | runs r24, r14, e1; open until the hand-off variant shows it |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | sign-off -67.9 ps on closure, 191 of 20,270 endpoints (TNS -2.75 ns), B's pick grant into the bank state logic (r24's closure_1: -43.8 ps); trial t25 (a third pass of commit 9ac0ccc, not the hand-off): +3.1 ps, TNS 0 in the flow's report | runs r25, t25; open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off -0.4 ps on one endpoint of closure (`u_compare/record_a_first[146]`); t25: +0.2 ps in the flow's report; 3,196 hold buffers after the tree, 1,068 of them on scan inputs (r7: 7,590, 5,929) | runs r25, t25, r14; open |
+| Eligibility reserve for the ECO | 40 ps, from the routed database | +51.8 ps (A) and +54.4 ps (B) on closure's extracted wires with the sign-off constraints (`make final-paths`); the cap's term takes about 40 ps (run e1) | runs r25, e1; open until the signed-off variant shows it |
 | Row-hit throughput per sub-channel | 28.8 GB/s for read row hits in three or more bank groups; writes are limited by t_ccd_l_wr to eight WR per t_ccd_l_wr cycles (25.6 GB/s at the reset values) | 28.803 GB/s (A and B); revision 2 at L = 63: 28.803 GB/s | bench runs workload and cap_workload |
-| Placed cells | about 52,000; at most 104,000 | 85,533 in closure_1 (sign-off's count); 74,271 logic cells synthesized (sign-off's count, buffers aside) | run r24 |
+| Placed cells | about 52,000; at most 104,000 | 85,635 in closure (sign-off's count); 74,271 logic cells synthesized (sign-off's count, buffers aside) | run r25 |
 | SLVT share | at most 25% | 18.1% of all cells placed | run r21, check_floorplan.py |
 | Outline | about 1.2:1, 54% start; die at most 21,000 um2 | 132.432 x 158.486 um die (20,988.6 um2), core 131.33 x 156.06 um (1.188), 55.6% start | run r21, check_floorplan.py |
 | Keep-out | 15 x 15 um south-west | placement and M1-M7 routing blockage, empty | run p8, check_floorplan.py |
 | Region channel | at least 4 um, shared logic only | 5.40 um, no scheduler cell in it | run p8, check_floorplan.py |
 | Layers | M1 to M7 | M2 to M7 signal, M7 top supply | flow/config.mk |
 | Global routing | no overflow | 0 overflowing edges after 11 extra iterations, 47.6% of resources (r13: 0 after 9; r11: 0 after 29; r12: 643 edges left) | runs r23 and r24, r13, r11, r12 |
-| Detailed routing | no violation | base stopped after pass 3 with 738 (41,230 after pass 0); the first repair pass's route 0 after pass 8 (9,098 after pass 0, 800 nets changed), 794,801 um; sign-off's routing check passes on closure_1 | run r24 |
-| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; port skew 38.8 ps against 55.6 ps at SS on closure_1 (old RTL, r19: 48.3 ps) | runs r23, r24 |
+| Detailed routing | no violation | base stopped after pass 3 with 738 (41,230 after pass 0); closure_1's route 0 in its third start (two DRT-1231 stops, 1,397 nets changed), closure's 0 in one start (205 nets); 797,546 um; sign-off's routing check passes on closure | runs r24, r25 |
+| Clock tree | split below the trunk, SRAMs on the register tree | 0 cells drive both schedulers; port skew 39.6 ps against 55.6 ps at SS on closure | runs r23, r25 |
 | Fault detection | within 6 cycles of B's command | at most 1 cycle, 339 faults, none missed; revision 2: 368 faults with 29 in the cap's registers, none missed, 2 of the 29 latent | make fault-inject, make rev2-fault |
-| Scan | full scan, chains within 10%, at most 700 | 24 chains of 402 to 421 flops; shift simulation passes on closure_1's netlist (9,729 flops, 858 shift cycles) | runs r20, r24, own checks |
+| Scan | full scan, chains within 10%, at most 700 | 24 chains of 402 to 421 flops; shift simulation passes on closure's netlist (9,729 flops, 858 shift cycles) | runs r20, r25, own checks |
 | No unknown control output after reset | none | none from core cycle 6, both revisions | scripts/four_state_sim.py |
-| Logic checks | structure, crossings, equivalence, RTL | pass on closure_1's routed netlist; gate-level simulation passes (24 of 24) | run r24, sign-off |
-| IR drop | 2% per rail at 1.5 mW per SRAM | 1.27% (8.9 mV) on closure_1 (old RTL, r19: 1.34% VDD, 0.95% VSS) | run r24, sign-off |
-| DRC and LVS | clean | closure_1: no marker beyond a stock block's (32,588 in the stock rules); LVS passes (7 of 7) | run r24, sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | closure_1: slew over 0.32 ns on 21 pins at SS (worst 0.368 ns in A's rank logic) and 38 at FF; clock-pin slew 63.6 ps against 60 ps at TT on 2 pins of the ring's log request synchronizer (old RTL, r19: 39 pins, 60 clock pins up to 119.2 ps) | run r24; open |
-| Power on the workload | for information | 95.5 mW at TT on closure_1, 77.7 mW of it in the SRAMs | run r24, sign-off |
+| Logic checks | structure, crossings, equivalence, RTL | pass on closure's routed netlist; gate-level simulation passes (24 of 24) | run r25, sign-off |
+| IR drop | 2% per rail at 1.5 mW per SRAM | 1.27% (8.9 mV) on closure | run r25, sign-off |
+| DRC and LVS | clean | closure: no marker beyond a stock block's (32,801 in the stock rules); LVS passes (7 of 7) | run r25, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | closure: slew 0.326 ns against 0.32 ns on one pin at SS, none at TT and FF; clock-pin slew up to 104.0 ps against 60 ps at TT on 14 pins; t25: no slew violation in the flow's report | runs r25, t25; open |
+| Power on the workload | for information | 95.5 mW at TT on closure, 77.7 mW of it in the SRAMs | run r25, sign-off |
 | Line and branch coverage | 90% | 99.5% lines, 98.9% branches; revision 2: 99.5%, 99.0% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; revision 2: 28 of 30, 20 of 20 | signoff mutants |
 
@@ -101,23 +108,22 @@ patched copy (`make rev2-bench`, `make rev2-fault`), which pass, with the run `c
 database (run e1: 72 flops and 8,853 gates added, 7,628 removed, 21 existing cells moved,
 sign-off's equivalence and frozen checks pass).
 
-Open: the signed-off layout of the present RTL, in both revisions. Run r24 (runs/r24_route.rst)
-has the base route and the routed repair's first pass (closure_1), whose full sign-off leaves
-setup -43.8 ps at SS on 205 endpoints, hold -1.3 ps at FF on one, 21 slew pins at SS, 2 clock pins
-over 60 ps at TT, the abstract (still r13's) and the recorded figures open. The first pass's
-estimate of the nets it changed read 51.7 ps above their routed slack at the median of the
-failing endpoints; commit 45a8f46 scales the signal wire RC of those estimates (specification 7.8),
-which a trial of the pass's repair on r24's base has run (1,428 changed nets at its end against
-800, after one legalization freed 3,471 existing cells within 20 um of a cell without a site), but
-no route of it has. Both repair passes (`make route-eco`), the views, the full sign-off of
-closure, the abstract (`make abstract`), signoff/pending from that run (it still holds r19's rows,
-of the old RTL) and revision 2's ECO and sign-off have not run since. Revision 2's ECO ran as a
-trial on r21's global-route database, where the revision 2 configuration's crossings and structure
-pass (run r22); gate-level simulation and equivalence did not run on it.
-With the tree on the default routing rules the base route to pass 3 took 56.5 minutes in r24 and
-each repair pass about 1 hour 45 minutes (repair 45 minutes, route 46 minutes in two starts,
-finish 10), so with `build/` kept to r24's global route the rest of the base revision's chain is
-about five hours; `make signoff` resumes at the first stage whose stamp does not match. Release 1.0 is not done, and the design is not signed off.
+Open: the signed-off layout of the present RTL, in both revisions. Run r25 (runs/r25_closure.rst)
+ran both routed repair passes on r24's base and the full sign-off of closure, which leaves setup
+-67.9 ps at SS on 191 endpoints, hold -0.4 ps at FF on one, one slew pin at SS, 14 clock pins over
+60 ps at TT, the abstract (still r13's) and the recorded figures open (signoff/pending holds
+these rows). Commit 9ac0ccc changes the routed repair, which invalidates both passes' stamps;
+its view held within 6.9 ps in a routed third pass on closure (trial t25: +3.1 ps setup, hold
++0.2 ps, no slew violation in the flow's report; its sign-off figures are in runs/r25_closure.rst),
+but no pass of the flow from the base has run with it. Next: `make signoff-base
+SIGNOFF_OUT=build/signoff/rNN` (both passes, views and the full sign-off of closure), then `make
+abstract`, signoff/pending from that run, and revision 2's ECO and sign-off (`make
+signoff-rev2`), which have not run on the present RTL's routed layout. Revision 2's ECO ran as a
+trial on r21's global-route database, where the revision 2 configuration's crossings and
+structure pass (run r22); gate-level simulation and equivalence did not run on it. With `build/`
+kept to r24's routed base, the first pass took about 2 hours in r25 (repair 46 minutes, route 55
+minutes in three starts, finish 10), the second about 50 minutes and the full sign-off 35
+minutes; `make signoff` resumes at the first stage whose stamp does not match. Release 1.0 is not done, and the design is not signed off.
 
 Known weaknesses: the placed slack of the pick and bank paths moves by more than 100 ps between
 placements (r11 +88.4 ps, r12 -134.3 ps, r13 -119.9 ps on the same floorplan), and repair after
@@ -134,16 +140,20 @@ and the 12 older cap faults on `cap_hit_stream` still count a fault without effe
 (the 17 of `cap_fault_inject` list it as latent). The extracted routed wires of r13 are 30 to 70 ps slower than global routing's estimate on the
 pick, bank and eligibility paths, so global routing's slack overstates what routing keeps; global
 routing's repair keeps a 30 ps margin for it since r24, a margin that the broadcast nets of the
-bank state may still exceed. The routed repair's estimate of the nets that it changes read 51.7 ps
-above their routed slack at the median of r24's failing endpoints; the scaled estimate of commit
-45a8f46 is calibrated on that one pass, and the route also moves wires of unchanged nets around
-its markers, which no estimate follows. The incremental detailed route of the routed repair
+bank state may still exceed. The routed repair's estimates of the nets that it changes read
+low against their routed wires, most of all on nets of many loads (the extracted resistance of
+closure_1's nets of 40 or more loads is 2.41 times the estimate's at the median, and 3.62 times on
+one net of 93 loads); the scales of commit 9ac0ccc (1.5 and 1.15, and 2 and 1.25 from ten loads)
+rest on the stage delays of one pass (r24's first) and on one routed trial (t25), and repair's
+own view inside one repair call still estimates every net of a cell that it touches. The route
+also moves wires of unchanged nets around its markers, which no estimate follows. The incremental detailed route of the routed repair
 starts with thousands of violations around the repaired nets (9,094 after its first pass in
 r24); it can stop with DRT-1231 on a pin of a cell whose nets repair did not change (in pass 2 in
-r22 and r24), and the stage then clears those cells' nets and routes again in a new process,
+r22 and r24, twice in r25's first pass), and the stage then clears those cells' nets and routes again in a new process,
 which in r24 routed clean after pass 8. The clock step of the routed repair moves leaf buffers
 of the shared registers that the tree left 27 to 84 um from their registers in each pass (21 in
-r24's first pass, 16 more in its second), since the tree places them so. Slew repair in the routed repair's rounds leaves the same two pins each round,
+r24's first pass, 16 more in each later pass of r24, r25 and t25), since the tree places them so.
+The clock-pin slew at TT over 60 ps (14 pins in r25) is not repaired by the routed repair. Slew repair in the routed repair's rounds leaves the same two pins each round,
 so the rounds run three times without effect. Repair leaves some new buffers of the shared
 logic's long nets (comparator, skew monitor, ring) inside a region, and legalization then moves
 them up to 86 um to the channel or the strip, where the shared area is full (run r22). The
