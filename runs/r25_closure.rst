@@ -162,6 +162,14 @@ that builds the hand-off variant; ``make signoff-base`` runs both passes from th
 The route read 6.9 ps below the pass's last view, within its 10 ps margin; r25's second pass,
 on the view before commit 9ac0ccc, read 78.8 ps below its own.
 
-TRIAL_SIGNOFF
+``signoff run signoff/sched_pair.toml --only parasitics,slack,electrical,clocks -D variant=t25 -j 8
+--out build/signoff/t25`` (10:57 to 11:22 UTC) ran the sign-off command's timing checks on t25.
+Every setup, hold and slew item passes: setup +3.1 ps at SS (the same bank state path), +189.4 ps
+at TT and +275.4 ps at FF; hold +7.0 ps at SS, +5.2 ps at TT and +0.5 ps at FF; no slew over 0.32
+ns at any corner (worst 0.318 ns at SS); port skew 39.5 ps at SS. The slack and electrical checks
+read FAIL only because signoff/pending holds rows for them that nothing fails under on t25. The
+clocks check stays open: clock-pin slew at TT up to 109.9 ps against 60 ps on 12 of 9,729 pins,
+worst ``u_ingress/valid_a`` (closure: 104.0 ps on 14 pins), which the routed repair does not
+address. The other checks did not run on t25 (it has no GDS).
 
 The layout picture of closure is runs/r25_closure.png.

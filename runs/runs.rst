@@ -92,7 +92,7 @@ p26  d3e0a6a     20          CI (47)    n/a       n/a      n/a     n/a       n/a
 r25  ff4898a     20          repair(48) -65.3     -3358    -2.9    n/a       0     n/a     n/a
 r25  ff4898a     20          repair(49) -67.9     -2746    -0.4    n/a       0     85,635  12,691
 p27  aad6375     20          CI (50)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-t25  ff4898a     20          repair(51) +3.1      0        +0.2    n/a       0     n/a     n/a
+t25  ff4898a     20          repair(51) +3.1      0        +0.5    n/a       0     n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -294,7 +294,8 @@ aad6375 (signoff/pending of run r25), 2,933 seconds beside r25's repair trials, 
 
 (51) Trial t25: a third routed repair pass from commit 9ac0ccc on r25's closure and its sign-off
 parasitics (scratch variant t25, not the hand-off); 120 nets changed, route clean in one start;
-figures of the flow's finish report at SS, hold at SS and FF (runs/r25_closure.rst).
+figures of the sign-off command's slack check (parasitics, slack, electrical and clocks only; the
+flow's finish report: +3.1 ps, hold +0.2 ps) (runs/r25_closure.rst).
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of

@@ -44,7 +44,8 @@ pin, 14 clock pins at TT, the abstract and the recorded figures open. Its second
 path had put those nets on placement estimates. Commit 9ac0ccc changes the pass (swaps keep their
 wires, the sign-off wires are read again after repair, long changed nets take a larger scale);
 a third pass from that commit on closure (trial t25, not the flow's hand-off) routed to +3.1 ps
-setup, TNS 0, hold +0.2 ps and no slew violation in the flow's report. Run r20, the same RTL on the narrower core, never finished detailed routing. Run
+setup at SS and +0.5 ps hold at FF with no slew pin over the limit in the sign-off command's
+timing checks, with 12 clock pins over 60 ps at TT. Run r20, the same RTL on the narrower core, never finished detailed routing. Run
 r13 (commit bc3a98e with the global-route settings of cfa500f) was the first run routed to its
 end; r14 to r19 are routed repairs of it, and r19's full `signoff run` is SIGNOFF FAIL with 25
 checks passing (DRC, LVS, routing, hold, port skew and gate-level simulation among them),
@@ -57,8 +58,8 @@ is an estimate.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | sign-off -67.9 ps on closure, 191 of 20,270 endpoints (TNS -2.75 ns), B's pick grant into the bank state logic (r24's closure_1: -43.8 ps); trial t25 (a third pass of commit 9ac0ccc, not the hand-off): +3.1 ps, TNS 0 in the flow's report | runs r25, t25; open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off -0.4 ps on one endpoint of closure (`u_compare/record_a_first[146]`); t25: +0.2 ps in the flow's report; 3,196 hold buffers after the tree, 1,068 of them on scan inputs (r7: 7,590, 5,929) | runs r25, t25, r14; open |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, setup 35 ps | sign-off -67.9 ps on closure, 191 of 20,270 endpoints (TNS -2.75 ns), B's pick grant into the bank state logic (r24's closure_1: -43.8 ps); trial t25 (a third pass of commit 9ac0ccc, not the hand-off): +3.1 ps in sign-off's slack check | runs r25, t25; open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | sign-off -0.4 ps on one endpoint of closure (`u_compare/record_a_first[146]`); t25: +0.5 ps in sign-off's slack check; 3,196 hold buffers after the tree, 1,068 of them on scan inputs (r7: 7,590, 5,929) | runs r25, t25, r14; open |
 | Eligibility reserve for the ECO | 40 ps, from the routed database | +51.8 ps (A) and +54.4 ps (B) on closure's extracted wires with the sign-off constraints (`make final-paths`); the cap's term takes about 40 ps (run e1) | runs r25, e1; open until the signed-off variant shows it |
 | Row-hit throughput per sub-channel | 28.8 GB/s for read row hits in three or more bank groups; writes are limited by t_ccd_l_wr to eight WR per t_ccd_l_wr cycles (25.6 GB/s at the reset values) | 28.803 GB/s (A and B); revision 2 at L = 63: 28.803 GB/s | bench runs workload and cap_workload |
 | Placed cells | about 52,000; at most 104,000 | 85,635 in closure (sign-off's count); 74,271 logic cells synthesized (sign-off's count, buffers aside) | run r25 |
@@ -76,7 +77,7 @@ is an estimate.
 | Logic checks | structure, crossings, equivalence, RTL | pass on closure's routed netlist; gate-level simulation passes (24 of 24) | run r25, sign-off |
 | IR drop | 2% per rail at 1.5 mW per SRAM | 1.27% (8.9 mV) on closure | run r25, sign-off |
 | DRC and LVS | clean | closure: no marker beyond a stock block's (32,801 in the stock rules); LVS passes (7 of 7) | run r25, sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | closure: slew 0.326 ns against 0.32 ns on one pin at SS, none at TT and FF; clock-pin slew up to 104.0 ps against 60 ps at TT on 14 pins; t25: no slew violation in the flow's report | runs r25, t25; open |
+| Slew, capacitance, fanout | Liberty and SDC limits | closure: slew 0.326 ns against 0.32 ns on one pin at SS, none at TT and FF; clock-pin slew up to 104.0 ps against 60 ps at TT on 14 pins; t25: no slew pin over the limit, 12 clock pins up to 109.9 ps at TT | runs r25, t25; open |
 | Power on the workload | for information | 95.5 mW at TT on closure, 77.7 mW of it in the SRAMs | run r25, sign-off |
 | Line and branch coverage | 90% | 99.5% lines, 98.9% branches; revision 2: 99.5%, 99.0% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; revision 2: 28 of 30, 20 of 20 | signoff mutants |
@@ -113,9 +114,11 @@ ran both routed repair passes on r24's base and the full sign-off of closure, wh
 -67.9 ps at SS on 191 endpoints, hold -0.4 ps at FF on one, one slew pin at SS, 14 clock pins over
 60 ps at TT, the abstract (still r13's) and the recorded figures open (signoff/pending holds
 these rows). Commit 9ac0ccc changes the routed repair, which invalidates both passes' stamps;
-its view held within 6.9 ps in a routed third pass on closure (trial t25: +3.1 ps setup, hold
-+0.2 ps, no slew violation in the flow's report; its sign-off figures are in runs/r25_closure.rst),
-but no pass of the flow from the base has run with it. Next: `make signoff-base
+its view held within 6.9 ps in a routed third pass on closure (trial t25), where the sign-off
+command's slack and electrical items all pass (setup +3.1 ps at SS, hold +0.5 ps at FF, no slew
+pin over 0.32 ns) and the clock-pin slew at TT stays open (109.9 ps on 12 pins, worst
+`u_ingress/valid_a`), but no pass of the flow from the base has run with it. The clock-pin slew
+at TT has no fix yet. Next: `make signoff-base
 SIGNOFF_OUT=build/signoff/rNN` (both passes, views and the full sign-off of closure), then `make
 abstract`, signoff/pending from that run, and revision 2's ECO and sign-off (`make
 signoff-rev2`), which have not run on the present RTL's routed layout. Revision 2's ECO ran as a
