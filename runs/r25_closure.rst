@@ -6,8 +6,9 @@ Run r25 is ``make signoff-base SIGNOFF_OUT=build/signoff/r25`` from commit db268
 (flow/route_eco.tcl of commit 45a8f46) on the build folder of run r24. Synthesis through the
 finish of the routed base were kept by their stamps: they are r24's (runs/r24_route.rst). The
 sign-off command extracted the base again, and both routed repair passes ran, then the views, the
-own checks and the full sign-off run of the variant ``closure``, 05:53 to about 09:35 UTC. Each
-step ran alone on the machine, the detailed routes on 14 threads.
+own checks and the full sign-off run of the variant ``closure``, 05:53 to about 09:35 UTC. The
+passes ran alone on the machine, the detailed routes on 14 threads, with one-thread probes beside
+the second pass; the last 20 minutes of the full sign-off ran beside the repair trial below.
 
 First pass (closure_1)
 ======================
