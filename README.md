@@ -156,7 +156,10 @@ r22 and r24, twice in r25's first pass), and the stage then clears those cells' 
 which in r24 routed clean after pass 8. The clock step of the routed repair moves leaf buffers
 of the shared registers that the tree left 27 to 84 um from their registers in each pass (21 in
 r24's first pass, 16 more in each later pass of r24, r25 and t25), since the tree places them so.
-The clock-pin slew at TT over 60 ps (14 pins in r25) is not repaired by the routed repair. Slew repair in the routed repair's rounds leaves the same two pins each round,
+The clock-pin slew at TT over 60 ps (14 pins in r25) is not repaired by the routed repair. In
+the first repair pass a legalization that finds no free site for a few cells falls back on
+freeing every existing cell within 20 um of them (3,542 in r25), so that pass changes and routes
+again 1,397 nets against the second pass's 205. Slew repair in the routed repair's rounds leaves the same two pins each round,
 so the rounds run three times without effect. Repair leaves some new buffers of the shared
 logic's long nets (comparator, skew monitor, ring) inside a region, and legalization then moves
 them up to 86 um to the channel or the strip, where the shared area is full (run r22). The
