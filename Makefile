@@ -207,12 +207,14 @@ include flow/eco_cap.mk
 SIGNOFF_JOBS ?= 8
 PLACED_ODB    = $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: ci ci-function ci-early four-state cases
+.PHONY: ci ci-function ci-early four-state power-up probe-rtl cases
 
 # The README's test command: function, fault injection, four-state reset,
+# the bench from random power-up states and its probe,
 # flow to placement with scan, the own checks' probes, early sign-off of the
 # placed database. The layout stream (flow to placement, probes, early
-# sign-off) and the RTL stream (function, fault injection, four-state) share
+# sign-off) and the RTL stream (function, fault injection, four-state, power-up
+# and its probe) share
 # nothing, so they run side by side as two make runs, each serial inside
 # (the flow's own makefile is not safe under -j: with -j 2 it looked for
 # 2_1_floorplan.sdc before the floorplan had written it). The RTL stream's
@@ -231,7 +233,7 @@ ci:
 
 ci-layout: flow-ci probe-checks ci-early
 
-ci-rtl: ci-function fault-inject four-state
+ci-rtl: ci-function fault-inject four-state power-up probe-rtl
 
 ci-function:
 	signoff run signoff/sched_pair.toml --only lock,design,bench,coverage,mutants \
@@ -243,6 +245,13 @@ ci-early: flow-ci
 
 four-state:
 	$(PYTHON) scripts/four_state_sim.py
+
+power-up:
+	$(PYTHON) scripts/power_up_sim.py
+
+# A copy of the RTL with a lost reset, which the power-up check must reject
+probe-rtl:
+	$(PYTHON) tests/own_checks/probe_rtl_checks.py
 
 # Regenerates the testbench cases from the reference model
 cases:

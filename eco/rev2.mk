@@ -13,7 +13,7 @@ REV2_PATCHES = eco/cap.patch $(wildcard eco/tests.patch eco/fault.patch)
 # Inside the copy git finds no checkout, and the list stays empty.
 REV2_TRACKED := $(wildcard $(shell git ls-files 2>/dev/null))
 
-.PHONY: rev2 rev2-bench rev2-fault
+.PHONY: rev2 rev2-bench rev2-fault rev2-power-up
 
 rev2: $(REV2_STAMP)
 
@@ -46,6 +46,11 @@ $(REV2_SYNTH_INPUTS): $(REV2_STAMP)
 rev2-bench: rev2
 	cd $(REV2_SOURCE) && signoff run signoff/sched_pair.toml --only design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out ../../signoff/rev2-bench
+
+# The copy's bench runs from random power-up states (scripts/power_up_sim.py),
+# in the copy's own build folder
+rev2-power-up: rev2
+	cd $(REV2_SOURCE) && $(PYTHON) scripts/power_up_sim.py --build build/power_up
 
 # Fault list and fault injection of the copy, in its own build folder. The list
 # is drawn again, so that the cap's registers are among the sampled families.

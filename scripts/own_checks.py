@@ -32,6 +32,7 @@ def checks(variant):
                         "--chains", f"{results}/scan_chains.txt",
                         "--work", "build/own_checks/scan_shift"]),
         ("four_state", [sys.executable, "scripts/four_state_sim.py"]),
+        ("power_up", [sys.executable, "scripts/power_up_sim.py"]),
         ("fault_bound", ["make", "--no-print-directory", "fault-inject"]),
     ]
 

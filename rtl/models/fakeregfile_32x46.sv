@@ -31,17 +31,6 @@ module fakeregfile_32x46 (
     end
   end
 
-  // Same-row collision
-  // The macro leaves the read data undefined when one row is read and written
-  // in one edge, so the design must never do it. The enables are tested
-  // first, so unknown enables before reset do not fail the assertion.
-  always @(posedge rclk) begin
-    if (ren_in && wen_in) begin
-      assert (!(ren_in && wen_in && raddr_in == waddr_in))
-        else $error("fakeregfile_32x46: read and write of row %0d in the same edge", raddr_in);
-    end
-  end
-
   // Stored bit upsets
   // A line "INSTANCE ROW BIT CYCLE" of the file named by +upsets inverts BIT
   // of ROW at the end of CYCLE, in the model whose hierarchical name ends in
@@ -115,6 +104,22 @@ module fakeregfile_32x46 (
       end
     end
     edges <= edges + 1;
+  end
+
+  // Same-row collision
+  // The macro leaves the read data undefined when one row is read and written
+  // in one edge, so the design must never do it once reset has acted. The
+  // assertion judges from the seventh rising edge (edges counts from 0): the
+  // core reset, held low from power-up, reaches A's registers at the fourth
+  // edge and B's at the sixth (two synchronizer stages, the delay stage and
+  // B's two-cycle skew), so before the seventh the enables and addresses can
+  // come from registers that hold their power-up values. The enables are
+  // tested first, so unknown enables before reset do not fail the assertion.
+  always @(posedge rclk) begin
+    if (edges >= 6 && ren_in && wen_in) begin
+      assert (!(ren_in && wen_in && raddr_in == waddr_in))
+        else $error("fakeregfile_32x46: read and write of row %0d in the same edge", raddr_in);
+    end
   end
 
   // An upset listed after the last cycle never took place.
