@@ -5,8 +5,8 @@ sched_pair Design Review
 The plan was reviewed against the requirements before design work began, and the revised plan was
 reviewed again. Rows M1 to M3 were found later by the protocol models, and row M4 by the reference
 model. Rows C1 to C15 come from the
-review of the read starvation cap's section against the requirements, and row V1 from a surviving
-mutant. Each failing case is listed in the table below with its severity, the fix or the reason for
+review of the read starvation cap's section against the requirements, row V1 from a surviving
+mutant, and row V2 from a one-line fault that every test of the test command passed. Each failing case is listed in the table below with its severity, the fix or the reason for
 none, and the test or run that covers it. Section numbers refer to the sched_pair Specification
 unless the sched_pair Interface is named.
 
@@ -110,6 +110,15 @@ V1   A stored payload bit flips between the          medium    The macro model i
                                                                the same two bits in both schedulers,
                                                                and their events must show poison 1,
                                                                the fields as read and no fault.
+V2   A register of a scheduler loses its reset       medium    None in the RTL, which resets the register.    power-up check
+     (``write_mode``). Both copies hold the same               The power-up check runs every bench run from   (``scripts/power_up_sim.py``,
+     value through a reset, since B takes A's                  8 random power-up states, each with its own    ``make power-up``) and its
+     inputs and reset two cycles later, and the                seed. Where A and B leave reset with           probe on a copy with that
+     service gate waits for the init sequence, so              different values, the first compared           reset removed
+     every bench run from zeros passed. From                   signatures differ and the fault pair rises     (``make probe-rtl``)
+     unequal power-up values the copies leave                  against the model's trace (sections 2.3 and
+     reset in different write modes, and the fault             5.1).
+     pair rises at the first signature compare.
 C1   The starved read's PRE no longer waits for row  high      None needed in the cap. Both kill masks        ``cap-limit-1``,
      hits, yet eligibility sees bank state two                 remove every candidate of a bank granted in    ``cap-limit-update``,
      cycles old. A younger hit's RD granted in                 the two previous picks, and the PRE clears     ``weak-cap-bank-kill``,

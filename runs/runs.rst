@@ -93,6 +93,8 @@ r25  ff4898a     20          repair(48) -65.3     -3358    -2.9    n/a       0  
 r25  ff4898a     20          repair(49) -67.9     -2746    -0.4    n/a       0     85,635  12,691
 p27  aad6375     20          CI (50)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 t25  ff4898a     20          repair(51) +3.1      0        +0.5    n/a       0     n/a     n/a
+u1   ff4898a     20          RTL (52)   n/a       n/a      n/a     n/a       n/a   n/a     n/a
+p28  b6e1d3b     20          CI (53)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
 ===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -297,6 +299,14 @@ parasitics (scratch variant t25, not the hand-off); 120 nets changed, route clea
 figures of the sign-off command's slack check (parasitics, slack, electrical and clocks only; the
 flow's finish report: +3.1 ps, hold +0.2 ps) (runs/r25_closure.rst).
 
+(52) Run u1: the power-up check of commit b6e1d3b (every bench run from 8 random power-up
+states, 96 runs) passes on the present RTL and on revision 2's copy; its probe's copy without
+the reset of ``write_mode`` fails 17 of the 96 (runs/u1_power_up.rst).
+
+(53) Run p28: the test command (``.ci/run``, empty HOME, nice 5) on a clean checkout of commit
+b6e1d3b with an empty build folder, 1,476 seconds, pass; its RTL stream runs the power-up check
+(96 of 96) and its probe (runs/u1_power_up.rst).
+
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
 p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
@@ -320,4 +330,5 @@ command on commit 3bfe016) and r22_closure.rst (the routed repair of r21, stoppe
 with the revision 2 ECO trial on r21's global-route database) and r24_route.rst (global routing
 with repair margins, the base route, the first routed repair pass and its sign-off) and
 r25_closure.rst (both routed repair passes on r24's base with the scaled estimate, the full
-sign-off of closure, and trials of commit 9ac0ccc's repair).
+sign-off of closure, and trials of commit 9ac0ccc's repair) and u1_power_up.rst (the bench from
+random power-up states and its probe, with run p28).

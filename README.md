@@ -51,8 +51,9 @@ end; r14 to r19 are routed repairs of it, and r19's full `signoff run` is SIGNOF
 checks passing (DRC, LVS, routing, hold, port skew and gate-level simulation among them),
 `rebuilt` failing on the committed abstract of r13, and setup, slew and clock-pin slew open
 (runs/r19_closure.rst). No run of the present RTL is signed off; t25 is not the hand-off
-variant, and its figures below are marked so. Run p27 is the test command on a clean checkout
-of commit aad6375 (runs/runs.rst, row 50).
+variant, and its figures below are marked so. Run p28 is the test command on a clean checkout
+of commit b6e1d3b (runs/runs.rst, row 53), which added the power-up check (run u1,
+runs/u1_power_up.rst); later commits change only the README, doc/ and runs/.
 Every figure through the SRAMs rests on their typical-only Liberty view with a 10% derate, and
 is an estimate.
 
@@ -74,6 +75,7 @@ is an estimate.
 | Fault detection | within 6 cycles of B's command | at most 1 cycle, 339 faults, none missed; revision 2: 368 faults with 29 in the cap's registers, none missed, 2 of the 29 latent | make fault-inject, make rev2-fault |
 | Scan | full scan, chains within 10%, at most 700 | 24 chains of 402 to 421 flops; shift simulation passes on closure's netlist (9,729 flops, 858 shift cycles) | runs r20, r25, own checks |
 | No unknown control output after reset | none | none from core cycle 6, both revisions | scripts/four_state_sim.py |
+| Bench from random power-up states | every run passes | 96 of 96 (12 runs, 8 starts each); revision 2: 96 of 96; the probe's copy without the reset of `write_mode` fails 17 of 96 | run u1, scripts/power_up_sim.py |
 | Logic checks | structure, crossings, equivalence, RTL | pass on closure's routed netlist; gate-level simulation passes (24 of 24) | run r25, sign-off |
 | IR drop | 2% per rail at 1.5 mW per SRAM | 1.27% (8.9 mV) on closure | run r25, sign-off |
 | DRC and LVS | clean | closure: no marker beyond a stock block's (32,801 in the stock rules); LVS passes (7 of 7) | run r25, sign-off |
@@ -97,7 +99,8 @@ S1 to S5, the models' findings M1 to M4, the mutant row V1, and C1 to C15 from t
 read starvation cap's section against the requirements); the Murphi models, with the cap's runs;
 the reference model, with revision 2 behind a switch; the RTL at READ_DEPTH 20; the testbench,
 whose random run flips every bit of every payload macro once and two bits of four words in both
-schedulers; the fault-injection testbench; the four-state check; the constraints of both modes;
+schedulers; the fault-injection testbench; the four-state check; the power-up check (every bench run from
+8 random power-up states) and its probe on a lost reset; the constraints of both modes;
 the fixed outline; restart of the flow stages by the content of their inputs (`make
 flow-stamps`); the flow through placement with scan, the clock tree, global routing and detailed
 routing to its end for the RTL before commit ff4898a (run r13: routing, DRC and LVS pass in
@@ -136,7 +139,17 @@ stacks on M6 alone; r13 blocks that corridor. Global placement falls back on the
 some runs, because the timing-driven repair's buffers join no region inside the placer; with that
 repair reverted it converges but places 332 ps short (trial t7). Two mutants survive (a
 write-queue count bit that only a decrement below zero would set, and a refresh tick line into B
-that the 2-of-3 vote masks by design). A ring update, or the ring logic entering reset, at either of the first two ring edges after a
+that the 2-of-3 vote masks by design). The four-state check does not show a register that loses its
+reset: on the copy without the reset of `write_mode` it passes (run u1), since, as read from the
+RTL, the unknown value reaches the signature compare and the fault flags' if statements take the
+unknown condition as false. The power-up check sees such a register only where A's and B's copies
+leave reset with different values and the register reaches the state signature or a compared
+output; a start in which both hold the same value shows nothing, and neither does one in which
+the reset synchronizers' random start lets the logic run a few cycles before reset takes hold
+(the copy without the reset of `write_mode` fails 17 of the 96 runs). The SRAM model's
+same-row collision assertion judges from the seventh rising edge of the core clock, since a
+reset held low from power-up reaches B's registers at the sixth; a collision in the first six
+edges is not flagged. A ring update, or the ring logic entering reset, at either of the first two ring edges after a
 core reset can load A and B differently; the ring master must avoid it (design review M4). The reference
 model does not log the payload-uncorrectable cause. No mutant of the mutant run fell on the cap,
 and the 12 older cap faults on `cap_hit_stream` still count a fault without effect as a pass
@@ -182,14 +195,16 @@ mismatches).
 
 The test command is `make ci` (what `.ci/run` calls). It runs `signoff run --only
 lock,design,bench,coverage,mutants`, the fault-injection testbench, the four-state reset check,
-the flow through placement and scan with `scripts/check_floorplan.py`, the probes of the own
+the power-up check (`make power-up`: the bench in Verilator, each run from 8 random power-up
+states) and its probe (`make probe-rtl`: a copy of the RTL without the reset of the scheduler's
+`write_mode`, which the check must reject), the flow through placement and scan with `scripts/check_floorplan.py`, the probes of the own
 checks (`tests/own_checks/probe_checks.py`), and `signoff run --early` on the placed database.
 The layout checks and the RTL checks run as two make runs side by side; the RTL stream's log
 (build/ci-rtl.log) is printed after the layout stream's, and the command fails if either fails.
 
 `make signoff` rebuilds everything from a clean checkout through GDS, runs the routed repair on
 sign-off's parasitics of the routed base, then the project's own checks (`scripts/own_checks.py`:
-floorplan after placement, tree and routing, scan shift, four-state, fault-detection bound) and
+floorplan after placement, tree and routing, scan shift, four-state, power-up, fault-detection bound) and
 the full `signoff run` on the repaired variant closure. Items that are not met stand in
 signoff/pending; own checks use keys without a colon there.
 
@@ -212,6 +227,7 @@ signoff/pending; own checks use keys without a colon there.
 | `make fault-inject` | the fault-injection testbench |
 | `make cases` | regenerates the bench cases from the reference model |
 | `python3 scripts/four_state_sim.py` | the four-state reset check in Icarus |
+| `make power-up`, `make probe-rtl`, `make rev2-power-up` | the bench from random power-up states, its probe on a lost reset, and the same check on revision 2's copy |
 | `python3 scripts/scan_shift_sim.py --netlist N --chains C` | the shift simulation through every chain of a scan netlist and its chain list |
 | `CLOCK_SLEW_SIGNOFF=build/signoff/NAME openroad -no_splash -exit flow/clock_slew_report.tcl` | the register clock pins over 60 ps at TT in a sign-off run's folder, grouped by driver (counts fewer pins than sign-off: its SPEF reading does not find instances whose names hold an escaped slash, STA-1648, such as the buffers under B's issue record gate) |
 | `make route-eco-logic` | gate-level simulation and equivalence on the repaired netlist that a pass saves before its route (ECO_VARIANT) |
@@ -257,7 +273,7 @@ for the protocol models. The build folder `build/` may be a link to a scratch di
 | tb/, tests/ | the testbench, its cases and generator, the fault-injection testbench |
 | constraints/ | func.sdc and shift.sdc for sign-off, flow.sdc and flow_tree.sdc for the flow, views.sdc for the Liberty views |
 | flow/ | the OpenROAD flow settings and floorplan, grid and region hooks |
-| scripts/ | the floorplan, four-state and scan shift checks, the own-check runner, the flow stamps and the hold buffer count |
+| scripts/ | the floorplan, four-state, power-up and scan shift checks, the own-check runner, the flow stamps and the hold buffer count |
 | eco/ | revision 2: the RTL, bench and fault patches and the cap case generator |
 | signoff/ | the sign-off configurations of both revisions, the locked limits and the pending list |
 | abstract/ | the committed LEF and Liberty abstract of the base revision, generated by `make views` and `make abstract` |
