@@ -95,7 +95,7 @@ read could return ``log_valid`` 1 without its cause and cycle; bench run ``ecc``
 that show it, and every other trace is unchanged.
 
 Closed: the specification, interface and integration notes; the design review table (R1 to R12,
-S1 to S5, the models' findings M1 to M4, the mutant row V1, and C1 to C15 from the review of the
+S1 to S5, the models' findings M1 to M4, the mutant row V1, the lost-reset row V2, and C1 to C15 from the review of the
 read starvation cap's section against the requirements); the Murphi models, with the cap's runs;
 the reference model, with revision 2 behind a switch; the RTL at READ_DEPTH 20; the testbench,
 whose random run flips every bit of every payload macro once and two bits of four words in both
