@@ -99,14 +99,11 @@ grt: cts
 	@$(FLOW_STAMPS) record grt
 
 # Detailed routing, fill, the final report and the GDS. The base route stops
-# after its pass ROUTE_LAST_PASS, counted from 0 (the router's
-# -droute_end_iter: with 1 it went on into pass 1), with its last violations
-# left. The base database is not handed off: the routed repair's detailed
-# route (flow/route_eco_drt.tcl), which has no pass limit, routes their windows
-# again and must end clean. In run r20, passes 0 to 3 took 3.4 hours and left
-# 1,044 violations, and pass 9 still had 73, at the bank rows' gated clocks on
-# 3 to 5 threads (runs/r20_route.rst). ROUTE_LAST_PASS= lets the router run to
-# its own end.
+# after pass ROUTE_LAST_PASS, counted from 0, with its last violations left,
+# because its last passes at the bank rows' gated clocks take hours
+# (runs/r20_route.rst). The base database is not handed off: the routed
+# repair's detailed route (flow/route_eco_drt.tcl) has no pass limit and
+# must end clean. ROUTE_LAST_PASS= lets the router run to its own end.
 ROUTE_LAST_PASS ?= 3
 FLOW_ROUTE = $(FLOW_CMD) NUM_CORES=14 CORNERS='slow fast' \
   $(if $(ROUTE_LAST_PASS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS))
@@ -142,10 +139,8 @@ SIGNOFF_OUT = build/signoff/full
 # off), its views, own checks (scripts/own_checks.py) and sign-off, then the
 # revision 2 ECO on the closure database, its views, its own targets and its
 # sign-off.
-# Every step runs whose inputs exist; the target fails if any fails. The
-# revision 2 steps need the routed repair's database, and the sign-off of
-# the repair needs its route: without them they are skipped with a message
-# (until run r18 they ran on the missing databases and failed one by one).
+# Every step runs whose inputs exist, and the target fails if any fails.
+# Steps whose database is missing are skipped with a message.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \

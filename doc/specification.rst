@@ -737,108 +737,75 @@ after the tree and after global routing.
 -----------------
 
 The routed base variant is repaired on the wires that sign-off extracts from it (``make
-route-eco``, ``flow/route_eco.tcl`` and ``flow/route_eco_drt.tcl``), in two passes: the first
-repairs the routed base into the variant ``closure_1``, the second repairs ``closure_1`` on its
+route-eco``, ``flow/route_eco.tcl`` and ``flow/route_eco_drt.tcl``) in two passes. The first
+repairs the routed base into the variant ``closure_1``. The second repairs ``closure_1`` on its
 own extracted wires into the variant ``closure``, the base revision that is signed off and handed
-off. The base variant's detailed route stops after its pass 3 with its last violations left
-(``ROUTE_LAST_PASS`` in the Makefile), because the router's later passes over the bank rows' gated
-clocks ran on three to five threads for hours (run r20), and the first pass's detailed route, which
-has no pass limit, routes those windows again. The first pass repairs the nets that it changes on placement estimates, and in run r18 the
-routed, extracted wires of the long nets from the ring in the west strip to region B read about
-100 ps slower than those estimates; the second pass sees them extracted and changes only a few
-nets. Each pass reads the sign-off command's parasitics of the variant that it starts from at SS
-and FF, so that it starts from sign-off's own slack, slew and clock arrivals. Clock tree
-synthesis names a gated clock's nets and buffers after the gate's escaped name, with a backslash
-before each '/', which the sign-off extraction drops; the pass reads copies of the files with the
-database's names restored (``scripts/spef_escape.py``), since until run r18 those nets (the
-gated trees of the issue records, decode stages and parameter registers among them) were not
-found and kept placement estimates. It then:
+off, and changes only a few nets. The base variant's detailed route stops after its pass 3 with
+its last violations left (``ROUTE_LAST_PASS`` in the Makefile), because the router's later passes
+over the bank rows' gated clocks take hours on three to five threads, and the first pass's
+detailed route, which has no pass limit, routes those windows again.
+
+Each pass reads the sign-off command's parasitics of its start at SS and FF, so that it starts
+from sign-off's own slack, slew and clock arrivals. Clock tree synthesis names a gated clock's
+nets and buffers after the gate's escaped name, with a backslash before each '/', which the
+extraction drops, so the pass reads copies of the files with the database's names restored
+(``scripts/spef_escape.py``). A pass then:
 
 - re-places every gated clock subtree whose root buffer stands more than 50 um from its clock gate
-  (``flow/clock_eco.tcl``): the root goes beside the gate, each leaf buffer to the mean place of its
-  registers, and BUFx12 delay buffers between gate and root bring the subtree's mean register
+  (``flow/clock_eco.tcl``). The root goes beside the gate, each leaf buffer to the mean place of
+  its registers, and BUFx12 delay buffers between gate and root bring the subtree's mean register
   arrival to that of the other registers of its region. The subtree's nets are replaced by new
   ones, so that the old wires' parasitics leave with them;
 - moves every other leaf clock buffer that stands more than 20 um from the mean place of its
   registers to that place (the macros' clock buffers excepted), and splits a leaf whose registers'
-  bounding box has a half perimeter over 30 um and whose clock pins see more than 45 ps at SS on
-  sign-off's parasitics: its registers, sorted along the box's longer side, are cut into runs of
-  equal count, one for each 30 um (at least two registers a run), and a copy of the leaf (same
-  cell, input net and non-default rule) stands at the mean place of each run but the first, which
-  the leaf keeps. A moved leaf and each copy take the placement group of most of their registers
-  (none for the shared registers), and the leaf's dummy loads move with it: clock tree synthesis
-  had put the leaves of the shared registers into region B's group at the region's edge, 22 to
-  80 um from their registers, and until run r18 legalization put each moved leaf back on its old
-  site inside the fence;
-- takes placement estimates for the nets that have no extracted wires (the renewed clock nets now,
-  and each net that repair adds or changes as it makes it) and keeps sign-off's parasitics for
-  every other net. Until run r16 those nets carried no wire at all in repair's view: the re-placed
-  record subtree's capture clock then arrived early by the wire that routing added, and hold
-  repair left five record registers 13.9 ps short at FF in sign-off. From the repair on, the
-  estimates of changed nets with fewer than ten loads take the kit's signal wire resistance times
-  1.5 and its capacitance times 1.15, those of changed nets with ten or more loads, and repair's
-  own, times 2 and 1.25. In run r24 the first pass repaired to +10.1 ps on the kit's values and
-  its routed result read -43.8 ps at SS; estimated again on the kit's values, none of the 203
-  endpoints that the route left below 0 ps read below +10 ps, with the estimate 51.7 ps above the
-  routed slack at their median. At 1.5 and 1.15 that median was 5.4 ps, but per stage the nets
-  of 20 or more loads still read 24.4 ps low at the 90th percentile (2 and 1.25: 9.5 ps). In run
-  r25 the second pass repaired to +10.3 ps and its route read -67.9 ps: repair had swapped
-  threshold voltages on loads of four long nets of B's bank state path, and estimated those four
-  nets alone took the path from -65.3 ps to -19.0 ps. Repair estimates every net of a cell that it
-  touches, also one that keeps its wires; therefore, once repair ends and after each legalization,
-  the sign-off parasitics are read again for every net that keeps its wires (commit 9ac0ccc, not
-  yet run through a full pass);
-- repairs slew and capacitance, then setup to a 10 ps margin, since placement estimates read
-  lower than extracted routed wires, then hold to a 5 ps margin. Repair takes the cells
-  that every flow stage takes (the flow's dont-use list). While setup and hold are repaired, the
-  120 read eligibility endpoints that revision 2's cap joins (section 7.5) carry a maximum delay
-  of the clock period less 40 ps, which OpenSTA checks with both clock latencies, the uncertainty
-  and the reconvergence pessimism as it checks the period, so repair keeps their 40 ps reserve.
-  The exception is removed before the constraints are written, after the second repair below;
+  bounding box has a half perimeter over 30 um and whose clock pins see more than 45 ps at SS. Its
+  registers, sorted along the box's longer side, are cut into runs of equal count, one for each
+  30 um (at least two registers a run), and a copy of the leaf (same cell, input net and
+  non-default rule) stands at the mean place of each run but the first. A moved leaf and each copy
+  take the placement group of most of their registers (none for the shared registers), and the
+  leaf's dummy loads move with it;
+- repairs slew and capacitance, then setup to a 10 ps margin, then hold to a 5 ps margin, with the
+  cells that every flow stage takes. While setup and hold are repaired, the 120 read eligibility
+  endpoints that revision 2's cap joins (section 7.5) carry a maximum delay of the clock period
+  less 40 ps, which OpenSTA checks with both clock latencies, the uncertainty and the
+  reconvergence pessimism as it checks the period, so repair keeps their 40 ps reserve. The
+  exception is removed before the constraints are written;
 - legalizes only the new, resized and re-placed cells, with every other cell locked. A new cell
   outside both schedulers that lands in a region goes to the shared area at the point nearest its
-  shared neighbours. A locked shared cell stays shared, although repair may have left it only one
-  region's cells as neighbours, since it cannot move into that region's fence; a grouped cell that
-  stands outside its fence after legalization is named in the log, moved inside and legalized
-  once more. Where a cell finds no free site, the existing cells within 5 um of the free
-  ones, and then within 20 um, are freed as well. A cell whose threshold voltage alone changed
-  stays locked: the kit's R, L and SL libraries draw each cell alike apart from the implant
-  layers, so such a swap keeps the place and the wires of the cell's nets. The nets whose pins,
-  cells' footprints or places changed are then estimated again at their places. Since legalization moves the changed cells (in run r22
-  it took setup from -1.8 ps to -43.0 ps on those estimates), slew and capacitance (10% margin),
-  setup (10 ps margin) and hold are then repaired again and the cells legalized again, still
-  under the read eligibility reserve, until setup, hold and slew hold, a round changes none of
-  them, or three such rounds have run. In a trial on run r21's routed base, setup repair after
-  the rounds took setup from -43.6 ps to +10.7 ps, and the next legalization kept it. (In run
-  r18 setup repair after a legalization stopped with GRT-0703, while an incremental global route
-  ran through repair, which it no longer does);
-- saves the repaired database (``5_eco_repaired.odb``) before routing, so that the logic checks
-  can run on its netlist while the route runs;
-- removes the wires of every signal and clock net whose pins changed or moved, runs the router's
-  pin access and the global route with the flow's settings, as the flow's own global route stage
-  does, and saves the database with the new guides (``5_eco_groute.odb``). Until run r19 an
-  incremental global route ran through repair, and setup repair stopped at its first move with
-  GRT-0703 in three of five starts;
-- routes it in detail in a process of its own. A detailed route that stops with DRT-1231 (a pin
-  without an access point) has the nets of that pin's cell unrouted as well, saves the database
-  and starts again in a new process, at most three times. In run r18 the route started again in
-  the same process, on the router's design from the stopped start, and stalled at 1,775 markers;
-  in the two areas that held 560 of them, the router's own check (``check_drc``) found on the
-  database that it wrote no more markers than on the routed base;
+  shared neighbours, and a grouped cell left outside its fence is moved inside and legalized once
+  more. Where a cell finds no free site, the existing cells within 5 um, and then within 20 um, are
+  freed as well. A cell whose threshold voltage alone changed stays locked, because the kit's R, L
+  and SL libraries draw each cell alike apart from the implant layers, so the wires of its nets
+  stay;
+- repeats the repair and the legalization, up to three rounds, until setup, hold and slew are met
+  or a round changes none of them, since legalization moves the changed cells;
+- saves the repaired database (``5_eco_repaired.odb``) for the logic checks, removes the wires of
+  every net whose pins, cells' footprints or places changed, and runs the router's pin access and
+  the global route with the flow's settings (``5_eco_groute.odb``);
+- routes it in detail in a process of its own. A route that stops with DRT-1231 (a pin without an
+  access point) has the nets of that pin's cell unrouted as well and starts again in a new
+  process, at most three times, because a second route in the same process stalls;
 - fills the rows and connects the supplies. The flow's finish stage then writes the final report
   and the netlist, and for the second pass the GDS.
+
+Every net that keeps its wires is timed on sign-off's extracted parasitics throughout the pass,
+also after repair has touched one of its cells. A changed net has no extracted wires until it is
+routed and is estimated at its cells' places. The kit's signal wire RC reads low against the
+routed, extracted wires, the more so the more loads a net has (run r25), so the estimates differ
+by corner, as the table below gives. The slow corner's scale keeps setup repair from reading a
+changed net faster than its route, and the fast corner keeps the kit's values, because a scaled
+estimate there reads a changed net slower than its route and hides hold misses.
+
+========================================  ========================  ========================
+Changed net                               SS (R, C times the kit)   FF (R, C times the kit)
+========================================  ========================  ========================
+Fewer than ten loads                      1.5, 1.15                 1, 1
+Ten or more loads, and repair's own       2, 1.25                   1, 1
+========================================  ========================  ========================
 
 Each pass is kept by a stamp of its scripts, its settings and the routed results that it starts
 from (``scripts/eco_stamp.py``), so that ``make signoff`` resumed on a kept build folder does not
 repeat it.
-
-In run r13 the tree builder's subtree below B's issue record gate had its root buffer 77 um from
-the gate, at the west edge of region B, and leaf buffers up to 36 um from their registers: the
-gate (ICGx1) drove the long wire with a 188 ps slew, and the subtree's port registers arrived up
-to 61.7 ps after the mean of all port registers at SS (sign-off's limit: 55.6 ps). The next
-farthest root stands 39 um from its gate. The stage took the subtree's mean arrival from
-477.8 ps to 314.0 ps by the re-placement and to 406.9 ps with four delay buffers, against
-416.3 ps for region B, with its new nets still unrouted.
 
 8 Read starvation cap (revision 2)
 ==================================

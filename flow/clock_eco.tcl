@@ -1,21 +1,15 @@
 # ----------------------------------------------------------------------------
 # clock_eco.tcl      Gated clock subtrees re-placed on the routed database
 # ----------------------------------------------------------------------------
-# Sourced by flow/route_eco.tcl once sign-off's parasitics are read. The tree
-# builder grows a subtree below each clock gate, and legalization can leave
-# its buffers far from what they drive: in run r13 the root buffer below B's
-# issue record gate stood 77 um from the gate, at the west edge of region B,
-# so that the gate (ICGx1) drove the long wire with a 188 ps slew, and its
-# leaf buffers stood up to 36 um from their registers. Sign-off's clock-pin
-# slew and port skew failed on that subtree alone.
-#
-# Every gate whose only load is a tree buffer more than CLOCK_ECO_REACH_UM
-# away gets its subtree re-placed: the root beside the gate, each leaf buffer
-# at the mean place of its registers. The subtree then arrives early, so
-# buffers of the tree's own cell go between gate and root until the
-# registers' mean arrival nears that of the other registers of their region,
-# with the subtree's new nets still unrouted (flow/route_eco.tcl routes them). The moved and added cells are returned, so that
-# route_eco.tcl legalizes them and routes their nets again.
+# Legalization can leave a gated subtree's buffers far from the gate
+# (an ICGx1 then drives a long wire with a slew near 190 ps) and its leaves
+# far from their registers. A gate whose only load is a tree buffer more
+# than CLOCK_ECO_REACH_UM away gets its subtree re-placed: the root beside
+# the gate, each leaf at the mean place of its registers. The subtree then
+# arrives early, so buffers of the tree's own cell go between gate and root
+# until the registers' mean arrival nears that of the other registers of
+# their region. flow/route_eco.tcl legalizes the returned cells and routes
+# their nets again.
 
 set ::clock_eco_reach_um  50.0
 set ::clock_eco_buffer    BUFx12_ASAP7_75t_L
@@ -233,19 +227,13 @@ proc ::clock_eco_subtrees {} {
 
 # A leaf buffer (one that drives only registers, gates and dummy loads) that
 # stands more than CLOCK_ECO_LEAF_REACH_UM from the mean place of its
-# registers moves there. In run r14 the leaves of the shared registers in the
-# west strip stood up to 55 um south of their registers, at the region's
-# edge, and the ring's log clock leaves up to 40 um from theirs; 88 clock pins
-# had more than sign-off's 60 ps of slew at TT. The macros' own clock buffers
-# are left alone, since flow/clock_repair.tcl places them by arrival. The
-# moved leaves' nets, and the nets that feed them, are renewed as above.
+# registers moves there. The macros' own clock buffers are left alone,
+# since flow/clock_repair.tcl places them by arrival. The moved leaves'
+# nets, and the nets that feed them, are renewed as above.
 #
 # Moving alone does not shorten a leaf net whose registers lie along a
-# column: in run r17's routed base the 108 flop clock pins over 60 ps at TT
-# that flow/clock_slew_report.tcl found all hung below ten leaves of the
-# shared registers whose 11 to 14 registers span 40 to 80 um of the narrow
-# west strip (leaf inputs at 21 to 25 ps, so the slew is the leaf net's own
-# resistance and capacitance). A leaf whose registers' bounding box has a
+# column of the narrow west strip, where the slew is the leaf net's own
+# resistance and capacitance. A leaf whose registers' bounding box has a
 # half perimeter over CLOCK_ECO_SPLIT_UM, and whose registers' clock pins
 # see more than CLOCK_ECO_SPLIT_SLEW_PS on sign-off's parasitics at the slow
 # corner (a quarter below sign-off's 60 ps at TT, which a wire-bound slew
@@ -264,17 +252,11 @@ set ::clock_eco_split_slew_ps 45.0
 
 # A moved leaf, each copy of a split leaf and the leaf's dummy loads take
 # the placement group (fence) of the leaf's registers, or none when those
-# stand outside both regions. Clock tree synthesis put the leaves of the
-# shared registers 60 to 79, whose registers stand in the west strip at
-# y 120 to 146 um, into region B's group at the region's north-west edge
-# (y 68 to 75 um). In run r18 the leaf kept that group, and legalization,
-# which keeps a grouped cell inside its fence, put each moved leaf back on
-# its old site: the leaves stood where they were, and the clock pins below
-# them kept up to 112 ps at TT (u_compare/compare_count[17]). In run r19 the
-# leaves left the group, but the region hook (flow/regions.tcl) put them
-# back into it at the next legalization, since their input buffer stands in
-# region B (119 ps at the same pin); a leaf or dummy load left without a
-# group is therefore listed in ::group_exempt, which the hook skips. The dummy
+# stand outside both regions. Clock tree synthesis can put a leaf of the
+# shared registers into region B's group, and legalization would then put
+# the moved leaf back inside the fence. A leaf or dummy load left without
+# a group goes into ::group_exempt, so that the region hook
+# (flow/regions.tcl) does not add it to the group of its driver. The dummy
 # loads (clkload*, inverters that clock tree synthesis hung on a leaf to
 # balance its delay) move to the leaf's new place, so that their load stays
 # on the leaf without the wire back to the old place.
@@ -390,9 +372,8 @@ proc ::clock_eco_split {inst loads runs} {
   set sorted [lsort -integer -index $axis $loads]
   set count [llength $sorted]
   set rule [$output getNonDefaultRule]
-  # An escaped name (clkbuf_2_0__f_u_ring\/log_clk) loses its backslash too:
-  # in run r18 a copy's net named clknet_split_1_clkbuf_2_2__f_u_ring\_log_clk
-  # stopped the final report's SPEF reader with a syntax error (STA-1670).
+  # Drop the backslash of an escaped name (clkbuf_2_0__f_u_ring\/log_clk)
+  # as well, since the SPEF reader stops on it (STA-1670).
   set base [string map {/ _ \\ {}} [$inst getName]]
   set copies {}
   for {set run 0} {$run < $runs} {incr run} {

@@ -1,13 +1,8 @@
 # ----------------------------------------------------------------------------
 # route_eco.mk      Repair on the routed database with sign-off parasitics
 # ----------------------------------------------------------------------------
-# Included by the Makefile. make route-eco repairs the routed base variant on
-# the parasitics that the sign-off command extracted from it (ECO_SIGNOFF,
-# written by 'signoff run --only parasitics' in make signoff-base) and
-# writes the variant closure_1, then repairs that one on its own extracted
-# parasitics and writes the variant closure. After each pass the flow's
-# finish stage fills the variant and writes its final report; the second
-# pass also streams the GDS. Sign-off then runs with -D variant=closure.
+# Two passes on sign-off's extracted parasitics: the routed base into
+# closure_1, then closure_1 into closure, which is handed off.
 
 ECO_VARIANT        ?= closure
 ECO_SIGNOFF        ?= build/signoff/base
@@ -16,14 +11,10 @@ ECO_SETUP_MARGIN   ?= 10
 ECO_READ_RESERVE   ?= 40
 ECO_ROUTE_RESTARTS ?= 3
 
-# The repair runs twice. The first pass (variant $(ECO_VARIANT)_1) repairs
-# the routed base on its sign-off parasitics; the nets that it changes are
-# repaired on placement estimates, and in run r18 the routed, extracted
-# wires of the long nets from the ring in the west strip to region B read
-# about 100 ps slower than those estimates (setup -114.5 ps at SS against
-# +13 ps estimated). The second pass (variant $(ECO_VARIANT)) repairs the
-# first pass's routed result on its own sign-off parasitics, where only the
-# few nets that it changes are estimated.
+# The first pass changes hundreds of nets, which it sees only on placement
+# estimates. The second pass repairs the first one's routed result on its
+# own extracted parasitics, where only the few nets that it changes are
+# estimated.
 ECO_PASS1_VARIANT = $(ECO_VARIANT)_1
 ECO_PASS1_SIGNOFF = build/signoff/$(ECO_PASS1_VARIANT)
 

@@ -1,11 +1,9 @@
 # ----------------------------------------------------------------------------
 # route_eco.tcl      Setup, hold and slew repair on the routed database
 # ----------------------------------------------------------------------------
-# Runs in the flow's environment of the routed variant (make route-eco) and
-# writes 5_eco_repaired.odb (the repaired netlist, for the logic checks) and
-# 5_eco_groute.odb (with the changed nets' global route) of the variant
-# ECO_VARIANT; flow/route_eco_drt.tcl then routes it in detail and writes
-# 5_route.odb, which the flow's finish stage fills, reports and streams.
+# Writes 5_eco_repaired.odb (the repaired netlist, for the logic checks) and
+# 5_eco_groute.odb (changed nets globally routed) of ECO_VARIANT;
+# flow/route_eco_drt.tcl routes the latter in detail.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -19,21 +17,13 @@ file mkdir $out_dir
 # Sign-off parasitics
 # ----------------------------------------------------------------------------
 
-# Repair works on the sign-off run's extracted wires, so that it sees what
-# sign-off sees. The flow's own estimate of the routed wires is not used.
-# Nets that repair adds or changes have no extracted wires until they are
-# routed, so setup is repaired to ECO_SETUP_MARGIN (make route-eco).
-#
-# Clock tree synthesis names the nets and buffers of a gated clock after
-# the gate's escaped name, with a backslash before each '/' (clknet_0_u_sched_a
-# \/u_decode\/d2_clock), and the sign-off extraction writes those names
-# without it, so that read_spef found none of them (STA-1650): in run r18
-# repair saw the gated trees of both schedulers' issue records, decode
-# stages and parameter registers on placement estimates, and the hold that
-# sign-off then measured at u_compare/record_a_first (-10.4 ps at FF) was not
-# seen. Repair therefore reads copies of the files in which those names are
-# the database's again (scripts/spef_escape.py). Renaming the database's
-# objects instead does not help: OpenSTA keeps the names it read at load.
+# Repair reads the sign-off run's extracted wires, not the flow's estimate.
+# The extraction writes the tree builder's escaped names (clknet_0_u_sched_a
+# \/u_decode\/d2_clock) without the backslash, so read_spef would miss every
+# gated clock net (STA-1650) and leave those trees on estimates. Repair
+# reads copies in which those names are the database's again
+# (scripts/spef_escape.py). Renaming the database's objects does not help,
+# since OpenSTA keeps the names that it read at load.
 proc ::escaped_spefs {out_dir} {
   set block [ord::get_db_block]
   set list $out_dir/escaped_names.txt
@@ -79,15 +69,11 @@ proc ::eco_summary {label} {
 # Pin record
 # ----------------------------------------------------------------------------
 
-# Each signal net's pins and their cells' places, so that the nets whose
-# pins were changed or moved by repair lose their wires and are routed again.
-# A cell is named by its footprint, the master without its threshold voltage
-# (R, L, SL): the kit's three libraries draw each cell alike and differ only
-# in the implant layers, so that a threshold voltage swap keeps the cell's
-# place and its nets' wires. Until run r25 such a swap made every net of the
-# cell a changed net: in run r25's second pass, swaps on loads of four nets
-# of 13 to 93 loads on B's bank state path put those nets on placement
-# estimates, and repair read +10.3 ps where the route read -67.9 ps.
+# Nets whose pins or cells' places change lose their wires and are routed
+# again. A cell is named by its footprint (the master without _R, _L or
+# _SL): the kit draws the three threshold voltage flavours of a cell alike
+# apart from the implant layers, so a swap keeps the cell's place and the
+# wires of its nets.
 proc ::footprint {master} {
   regsub {_(R|L|SL)$} $master {} base
   return $base
@@ -114,15 +100,11 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Repair estimates the nets that it changes at their cells' places; the
-# global route is made once repair has ended (below). Until run r19 an
-# incremental global route ran from here on, and setup repair stopped at
-# its first move with GRT-0703 ("No segment was found in the routing that
-# connects to the pin position") in three of five starts, twice after a
-# legalization and once at the start.
+# The global route is made once repair has ended. An incremental global
+# route open through repair stops setup repair with GRT-0703 after a
+# legalization.
 remove_fillers
 
-# Repair takes the cells that every flow stage takes (DONT_USE_CELLS).
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -138,75 +120,48 @@ foreach inst [$block getInsts] {
 
 source flow/regions.tcl
 
-# Gated clock subtrees whose buffers stand far from their gate and registers
-# are re-placed and balanced first, then leaf buffers far from their
-# registers move to them (flow/clock_eco.tcl), so that repair sees the new
-# arrivals. Their cells stay free in legalization.
+# Gated clock subtrees and far leaf buffers (flow/clock_eco.tcl)
 source flow/clock_eco.tcl
 set clock_cells [::clock_eco_subtrees]
 lappend clock_cells {*}[::clock_eco_leaves $clock_cells]
 
-# Nets without extracted wires get placement estimates, and every other net
-# takes sign-off's wires back: the subtree's and the moved leaves' renewed
-# nets now, and the nets that repair adds or changes as repair makes them.
-# Without this, those nets had no wire at all in repair's view; in run r16
-# the record subtree's capture clock then arrived early by the wire that
-# routing added (hold -13.9 ps at FF in sign-off against +5.0 ps here), and
-# the nets that slew repair had cut stood at up to 0.42 ns. The sign-off
-# files still name the nets that the clock step replaced, which read_spef
-# reports as not found.
+# The renewed clock nets have no extracted wires and are estimated at their
+# cells' places; every other net takes sign-off's wires back. read_spef
+# reports the nets that the clock step replaced as not found.
 estimate_parasitics -placement
 foreach {corner spef} $::eco_spefs {
   read_spef -corner $corner $spef
 }
 ::eco_summary clock
 
-# Nets that repair adds or changes are estimated from their cells' places,
-# and the kit's signal wire RC (setRC.tcl) reads low against their routed,
-# extracted wires. In run r24 the first pass repaired to +10.1 ps on those
-# estimates and the routed result read -43.8 ps at SS; with its 800 changed
-# nets estimated again on the kit's RC, none of the 203 endpoints that the
-# route left below 0 ps read below +10 ps, and the estimate was 51.7 ps
-# above the routed slack at the median of those endpoints (26.3 ps over
-# every endpoint within 80 ps of failing). With the signal wire's resistance
-# 1.5 times and its capacitance 1.15 times the kit's, the median over those
-# endpoints was 5.4 ps above the routed slack and 112 of the 203 read below
-# +10 ps; with 2 and 1.25 it was 18.9 ps below. Per stage the gap grows with
-# the fanout: over those 800 nets, at 1.5 and 1.15, nets of 20 or more loads
-# read 5.6 ps low at the median and 24.4 ps at the 90th percentile (2 and
-# 1.25: 7.0 ps high, 9.5 ps low), nets of one load 0.1 and 8.1 ps low. The
-# changed nets of ten or more loads therefore take 2 and 1.25, the others
-# 1.5 and 1.15.
-#
-# Repair itself estimates every net of a cell that it touches, also a net
-# that keeps its wires, and its own view is the one that it repairs on; in
-# run r25's second pass it swapped threshold voltages on loads of the four
-# long nets of B's bank state path, and estimated at 1.5 and 1.15 those four
-# nets alone took that path from -65.3 ps to -19.0 ps (their wire
-# capacitance 8 to 30% lower, and on the net of 93 loads the slew at the
-# farthest load about half). Repair's own estimates
-# therefore take 2 and 1.25, and once it ends, the sign-off wires are read
-# again for every net that keeps them (::restore_signoff_wires), so that the
-# rounds and their figures see the extracted wires again.
+# Changed nets are estimated at their cells' places, and the kit's signal
+# wire RC (setRC.tcl) reads below their routed, extracted wires, the more
+# so the more loads a net has (runs/r25_closure.rst). At the slow corner
+# the estimate is therefore scaled up, so that setup repair sees a changed
+# net no faster than its route: the resistance 1.5 and the capacitance
+# 1.15 times the kit's for nets of up to ten loads, and 2 and 1.25 for
+# larger nets and for repair's own estimates. At the fast corner the
+# kit's RC stays, because a scaled estimate there reads a changed net
+# slower than its route and hides hold misses from hold repair.
 proc ::scale_signal_wire_rc {r_scale c_scale} {
-  set ::eco_wire_r_scale $r_scale
-  set ::eco_wire_c_scale $c_scale
   set file [open $::env(PLATFORM_DIR)/setRC.tcl]
   set text [read $file]
   close $file
   if {![regexp {set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $text - r c]} {
     utl::error FLW 1026 "No signal wire RC (set_wire_rc -signal) in $::env(PLATFORM_DIR)/setRC.tcl."
   }
-  set r_scaled [expr {$r * $::eco_wire_r_scale}]
-  set c_scaled [expr {$c * $::eco_wire_c_scale}]
-  set_wire_rc -signal -resistance $r_scaled -capacitance $c_scaled
-  utl::info FLW 1025 [format "Estimates take signal wire RC %.5g and %.5g (%.2f and %.2f times the kit's)." \
-    $r_scaled $c_scaled $::eco_wire_r_scale $::eco_wire_c_scale]
+  set r_scaled [expr {$r * $r_scale}]
+  set c_scaled [expr {$c * $c_scale}]
+  set_wire_rc -corner slow -signal -resistance $r_scaled -capacitance $c_scaled
+  set_wire_rc -corner fast -signal -resistance $r -capacitance $c
+  utl::info FLW 1025 [format "Estimates take signal wire RC %.5g and %.5g at the slow corner (%.2f and %.2f times the kit's), the kit's at the fast corner." \
+    $r_scaled $c_scaled $r_scale $c_scale]
 }
 ::scale_signal_wire_rc 2 1.25
 
-# The sign-off wires again for the nets that keep them, placement estimates
-# for the changed ones (defined below), and repair's scale again
+# Repair estimates every net of a cell that it touches, also one that keeps
+# its wires. Once repair ends, every net that keeps its wires takes
+# sign-off's wires again and only the changed nets are estimated.
 proc ::restore_signoff_wires {} {
   foreach {corner spef} $::eco_spefs {
     read_spef -corner $corner $spef
@@ -216,11 +171,10 @@ proc ::restore_signoff_wires {} {
 }
 
 # The read eligibility endpoints, which revision 2's starvation cap joins,
-# keep ECO_READ_RESERVE of setup slack (specification 7.5). During repair a
-# maximum delay of the clock period less the reserve stands on them: OpenSTA
+# keep ECO_READ_RESERVE of setup slack (specification 7.5). A maximum delay
+# of the period less the reserve stands on them during repair only. OpenSTA
 # counts both clock latencies, the uncertainty and the reconvergence
-# pessimism into it as into the period's check, so that repair sees those
-# endpoints short by the reserve. The exception is removed before the
+# pessimism into it as into the period's check. It is removed before the
 # constraints are written, and sign-off reads none of it.
 source flow/path_groups.tcl
 set reserve_pins {}
@@ -249,12 +203,10 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 ::report_endpoint_groups stdout
 ::eco_summary repaired
 
-# A new cell outside both schedulers that repair left inside a fence goes to
-# the shared area (the strip or the channel) at the point nearest the mean
-# place of its shared neighbours, where its wires lead. The region hook would
-# otherwise move it to the shared point nearest its own place: in run r14 a
-# hold buffer on the net from scan_in[21], at the south edge, to a flop in
-# the west strip went to the channel, 75 um north of both.
+# A new shared cell that repair left inside a scheduler's fence goes to the
+# shared area (the strip or the channel) at the point nearest the mean place
+# of its shared neighbours. The region hook would move it to the shared
+# point nearest its own place, which can lie far from every wire it drives.
 proc ::place_shared_cells {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -312,9 +264,9 @@ proc ::place_shared_cells {} {
   utl::info FLW 987 "$moved new shared cells placed beside their shared neighbours."
 }
 
-# Existing cells stay where they are: only new, resized and re-placed cells
-# are legalized. A resized cell can overlap its neighbours, so it stays free
-# to move. Repair may also have removed cells, which are looked up by name.
+# Only new, resized and re-placed cells are legalized; the rest are locked.
+# A resized cell can overlap its neighbours, so it stays free to move.
+# Repair may have removed cells, which are looked up by name.
 proc ::legalize_changed {clock_cells} {
   set block [ord::get_db_block]
   set locked {}
@@ -329,11 +281,8 @@ proc ::legalize_changed {clock_cells} {
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
-      # A locked cell cannot move into a fence, so a shared one stays
-      # shared: the region hook (flow/regions.tcl) would otherwise add it to
-      # a scheduler's group once repair has left it only that group's cells
-      # as neighbours, where it stands outside the fence (run r22's first
-      # start stopped on DPL-0008 after legalization).
+      # Keep a locked shared cell out of the region hook, which would add it
+      # to a scheduler's group while it stands outside the fence (DPL-0008).
       if {[$inst getGroup] eq "NULL"} {
         dict set ::group_exempt $name 1
       }
@@ -342,13 +291,10 @@ proc ::legalize_changed {clock_cells} {
   utl::info FLW 986 "$resized resized or re-placed cells are legalized with the new ones."
   ::place_shared_cells
   # With every other cell locked, a new cell can find no free site within
-  # the legalizer's reach (a trial on the clock tree's database left one hold
-  # buffer of u_skew unplaced, DPL-0036). The legalizer names such cells
-  # (DPL-0035) only in its messages, which are captured as it runs. The
-  # existing cells within 5 um of them are then freed, then within 20 um,
-  # and their nets are routed again with the rest. (Until run r18 the names
-  # were read back from the run's log file, which the session's buffered
-  # output had not reached yet: the fallback found no name and stopped.)
+  # the legalizer's reach (DPL-0036). The legalizer names such cells
+  # (DPL-0035) only in its messages, which are captured as it runs; the
+  # existing cells within 5 um of them are freed, then within 20 um, and
+  # their nets are routed again with the rest.
   foreach reach_um {5 20 {}} {
     utl::teeStringBegin
     set failed_run [catch {detailed_placement} message]
@@ -366,9 +312,9 @@ proc ::legalize_changed {clock_cells} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  # Grouped cells outside their fence are named, brought inside and
-  # legalized once more, so that check_placement's region check
-  # (DPL-0008), which names no cell, does not stop the stage.
+  # check_placement's region check (DPL-0008) names no cell, so grouped
+  # cells outside their fence are named here, moved inside and legalized
+  # once more.
   set outside [::grouped_outside]
   if {[llength $outside] > 0} {
     foreach inst $outside {
@@ -388,7 +334,7 @@ proc ::legalize_changed {clock_cells} {
   check_placement
 }
 
-# Placed grouped standard cells whose box lies inside none of their region's boxes
+# Placed grouped standard cells outside every box of their region
 proc ::grouped_outside {} {
   set outside {}
   foreach group [[ord::get_db_block] getGroups] {
@@ -397,7 +343,7 @@ proc ::grouped_outside {} {
     }
     set boxes [::region_boxes $group]
     foreach inst [$group getInsts] {
-      # The macros stand across the boxes of region B, and the region check
+      # The macros stand across region B's boxes, and the region check
       # reads standard cells only.
       if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
         continue
@@ -419,7 +365,7 @@ proc ::grouped_outside {} {
   return $outside
 }
 
-# The first group of every match of a pattern in captured messages
+# First group of every match of a pattern in captured messages
 proc ::message_names {text pattern} {
   set names {}
   foreach {- name} [regexp -all -inline $pattern $text] {
@@ -428,8 +374,7 @@ proc ::message_names {text pattern} {
   return [lsort -unique $names]
 }
 
-# Frees the locked cells that stand within reach_um of one of the named
-# cells, and returns the cells that stay locked
+# Free the locked cells within reach_um of a named cell; return the rest
 proc ::unlock_near {locked names reach_um} {
   set block [ord::get_db_block]
   set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
@@ -467,18 +412,8 @@ proc ::unlock_near {locked names reach_um} {
 }
 ::legalize_changed $clock_cells
 
-
-# Repair estimated the nets that it added or changed where it put their
-# cells, before legalization moved them. Once they have their places, those
-# nets (every net whose pins or cells' places differ from the routed
-# database's) are estimated again, and slew and capacitance are repaired
-# again with a 10% margin, since estimates read lower than extracted routed
-# wires: in run r14 two hold buffers (HB1xp67) that repair had given long
-# nets reached 0.46 and 0.69 ns of slew. Every other net keeps sign-off's
-# wires; until run r16 this step estimated every net, and the hold that it
-# left (-11.6 ps on those estimates) was not repaired. Hold is repaired once
-# more on the same parasitics, and the new cells are legalized in the same
-# way.
+# Changed nets (pins or cells' places differ from the routed database's)
+# estimated again at their legalized places, with the scales above
 proc ::estimate_changed_nets {} {
   set count 0
   set small {}
@@ -513,26 +448,18 @@ proc ::estimate_changed_nets {} {
   sta::delays_invalid
   utl::info FLW 988 "$count nets changed by repair estimated at their cells' places."
 }
-#
-# Legalization itself moves the changed cells: in run r22 it took setup from
-# -1.8 ps to -43.0 ps on the changed nets' estimates. It moved 51 cells by
-# more than 5 um, the farthest (up to 86 um) being new shared buffers of the
-# comparator, the skew monitor and the ring that repair had left inside a
-# region, which went to the channel and the strip. The round therefore
-# repeats, until setup, hold and slew hold
-# or three rounds have run, and each round repairs slew and capacitance,
-# setup to ECO_SETUP_MARGIN and hold, then legalizes the changed cells again.
-# (Until run r22 the rounds left setup alone: in run r18 setup repair after
-# a legalization stopped at its first move with GRT-0703, while an
-# incremental global route ran through repair, which it no longer does. In a
-# trial on r21's routed base with r22's repair, setup repair after the
-# rounds took setup from -43.6 ps to +10.7 ps, and the next legalization
-# kept it.)
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+# Legalization moves the changed cells and can cost tens of ps of setup, so
+# each round repairs slew and capacitance (with a 10% margin, as estimates
+# read low), setup and hold, then legalizes again. The rounds end when
+# setup, hold and slew are met, when a round changes no figure, or after
+# three rounds.
 ::restore_signoff_wires
 ::eco_summary "placed (changed nets estimated)"
-# A round that leaves setup, hold and the slew and capacitance counts as
-# they were ends the rounds: in run r19 slew repair left the same two pins
-# each round, and rounds 2 and 3 changed no figure.
 set last_state {}
 for {set round 1} {$round <= 3} {incr round} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -558,8 +485,7 @@ for {set round 1} {$round <= 3} {incr round} {
 ::report_endpoint_groups stdout
 unset_path_exceptions -to $reserve_pins
 
-# The repaired netlist is saved before routing, so that the logic checks
-# (gate-level simulation among them) can run on it while the route runs.
+# Saved before routing, so that the logic checks can run beside the route
 write_db $out_dir/5_eco_repaired.odb
 
 # ----------------------------------------------------------------------------
@@ -581,9 +507,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 982 "$touched nets changed by repair lose their wires."
 
-# As in the flow's own global route stage: the router's pin access, then
-# the global route with the flow's settings, which gives every net its
-# guides. The nets that kept their wires keep them in the detailed route.
+# Pin access and global route as in the flow's stage. The nets that kept
+# their wires keep them in the detailed route.
 set access_args {}
 if {[env_var_exists_and_non_empty dbProcessNode]} {
   lappend access_args -db_process_node $::env(dbProcessNode)
@@ -592,14 +517,8 @@ pin_access {*}$access_args
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion_$::env(ECO_VARIANT).rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# The detailed route runs in processes of its own (flow/route_eco_drt.tcl,
-# make route-eco), which read this database with its global route guides.
-# Until run r18 it ran here and, after a DRT-1231 stop, again in the same
-# process: the router then kept its design from the stopped run (it neither
-# read the database again nor rebuilt its shape query), and it ended after
-# 64 passes with 1,775 markers, mostly clock nets against the supply rails.
-# The router's own check (check_drc) on the database that it wrote found 23
-# and 50 markers in the two areas where it had reported 195 and 365, the
-# same count as on the routed base (22 and 46).
+# The detailed route runs in processes of its own (flow/route_eco_drt.tcl).
+# A second route in this process after a DRT-1231 stop keeps the router's
+# stale design and stalls.
 write_db $out_dir/5_eco_groute.odb
 write_sdc $out_dir/5_route.sdc

@@ -1,21 +1,12 @@
 # ----------------------------------------------------------------------------
 # route_eco_drt.tcl  Detailed route of the routed repair, one start a process
 # ----------------------------------------------------------------------------
-# Runs in the flow's environment of the routed variant (make route-eco) on
-# the database ECO_ROUTE_FROM of the variant ECO_VARIANT: first the one that
-# flow/route_eco.tcl wrote (5_eco_groute.odb), whose changed nets have their
-# global route and no wires, then the one that a stopped start wrote. On
-# success it fills the rows, connects the supplies and writes 5_route.odb.
-#
-# A routed block's incremental detailed route can stop with DRT-1231 (a pin
-# without an access point) on a net that repair did not touch. The error
-# itself says only DRT-1231, so the pins are read from the route's messages,
-# captured as it runs. The nets of their cells then lose their wires as
-# well, the database is written as 5_eco_restart_<start>.odb, its name goes
-# to the file 5_eco_restart, and make starts the route again in a new
-# process, at most ECO_ROUTE_RESTARTS times. In run r18 the route started
-# again in the same process, on the router's design from the stopped start,
-# and stalled (flow/route_eco.tcl).
+# The incremental route can stop with DRT-1231 (a pin without an access
+# point) on a net that repair did not touch, and a second route in the same
+# process stalls. The pins are read from the captured messages, their
+# cells' nets lose their wires, and the database is written as
+# 5_eco_restart_<start>.odb for make to start again in a new process, at
+# most ECO_ROUTE_RESTARTS times.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_dir [file join [file dirname $::env(RESULTS_DIR)] $::env(ECO_VARIANT)]
