@@ -12,13 +12,10 @@ north. The block is a hard macro in ASAP7 that uses every layer up to M7, so the
 only above M7. Its supply pins are M7 straps, and its south-west corner is left
 free for the thermal and process monitor, which the top places there.
 
-The figures in these notes come from run r7 unless another source is named. Run r7 reached GDS
-with detailed routing stopped after its first pass, and its full sign-off run ended with routing,
-DRC, LVS, setup slack and slew open. The block is therefore not signed off, and the hand-off views
-of section 11 are not yet built. The outline is fixed and equals r7's. The west strip and the
-channel between the regions have changed since r7 (sched_pair Specification, section 7.2), so the
-pin spans of sections 2.2 and 4, which follow the current floorplan, differ on the west and north
-edges from those of r7's database.
+The figures in these notes come from run r26 unless another source is named. Run r26 built the
+base revision from a clean checkout through the routed repair, and the full sign-off run of its
+hand-off variant ``closure`` is recorded in runs/r26_signoff.rst. The hand-off views of section 11
+are built from that variant.
 
 2 Outline and pins
 ==================
@@ -102,20 +99,19 @@ each macro has M5 straps of its own over its M4 supply pins.
 
 The specification allows a static drop of 2% per rail with 1.5 mW per SRAM macro (sched_pair
 Specification, section 7.4). The block's drop and the top's add, and the specification does not
-divide the limit between them. The block's share is therefore its measured figure from run r7,
+divide the limit between them. The block's share is therefore its measured figure from run r26,
 and the top gets the remainder, as listed below.
 
 =====  =======  ==========================  ===============
-Rail   Limit    Block share (run r7)        Top share
+Rail   Limit    Block share (run r26)       Top share
 =====  =======  ==========================  ===============
-VDD    2.00%    1.34% (9.4 mV)              0.66%
-VSS    2.00%    0.95%                       1.05%
+VDD    2.00%    1.27% (8.9 mV)              0.73%
+VSS    2.00%    0.95% (6.6 mV)              1.05%
 =====  =======  ==========================  ===============
 
-The block's figure is the sign-off static drop at the workload's power of 94.8 mW, with each macro
-taken at 1.5 mW, fed at the M7 straps (run r7). The worst point is at scheduler B's second write
-macro. The top's share covers its drop from the supply to the block's M7 straps. The split rests on
-run r7 and will be revised with the figure of the first run whose routing is finished.
+The block's figure is the sign-off static drop at the workload's power of 95.6 mW at TT, with each
+macro taken at 1.5 mW, fed at the M7 straps. The worst point is at scheduler B's second write
+macro. The top's share covers its drop from the supply to the block's M7 straps.
 
 4 Thermal and process monitor
 =============================
@@ -200,7 +196,8 @@ Every input is analysed with a BUFx4_ASAP7_75t_R driver and every output with a 
 each route is expected to be buffered again at the block's edge (sched_pair Interface, section
 2.2). Every output leaves a flip-flop through at most one buffer. Because the budgets count from
 the block's mean register arrival, the top must account for the block's clock insertion delay,
-which run r7's record does not give and the Liberty views will carry.
+which the Liberty views carry. The mean register arrival of ``core_clk`` is 412.7 ps at SS,
+305.8 ps at TT and 246.1 ps at FF, that of ``ring_clk`` 211.4 ps, 153.3 ps and 121.5 ps.
 
 6 Resets
 ========
@@ -329,9 +326,9 @@ Chains     Clock     Logic
 23         ring_clk  register ring
 =========  ========  ====================================
 
-Scheduler A's chains hold its 3,962 core-clock flops, the shared chains 1,219 and the ring chain
-372 (sched_pair Specification, section 7.6). Every chain holds 372 to 407 flops, within 10% of each
-other and under the 700-flop limit, and the 24 chains hold 9,515 flops in all (run r7).
+Each scheduler's chains hold its 4,027 core-clock flops, the shared chains 1,263 and the ring chain
+412 (sched_pair Specification, section 7.6). Every chain holds 402 to 421 flops, within 10% of each
+other and under the 700-flop limit, and the 24 chains hold 9,729 flops in all.
 
 The chains shift at 100 MHz with ``scan_en`` at 1. Chain k starts at ``scan_in[k]`` and ends at
 ``scan_out[k]``, whose buffer is driven by the chain's last flop, and every scan port stands on the
@@ -343,7 +340,8 @@ length inverts.
 After the clock tree the flops of each chain are reordered by clock leaf, and each chain keeps its
 flops, its ports and its ends. The order and length of each chain are those of the chain list that
 the flow writes after the reorder, and the test patterns are built from it. The shift simulation
-through every chain passes on run r7's final netlist (24 chains, 9,515 flops, 830 shift cycles).
+through every chain passes on the final netlist of ``closure`` (24 chains, 9,729 flops, 858 shift
+cycles).
 In the RTL, which the top simulates, ``scan_in`` is unused and ``scan_out`` is tied to 0.
 
 10 Estimates from the macro model
@@ -353,10 +351,11 @@ The payload macro (``fakeregfile_32x46``) has a typical Liberty view only. Its d
 early and late derate, twice the cells' 5%, to stand for the slow and fast corners. Every timing
 figure through the macros is therefore an estimate, and these are the figures concerned:
 
-- The slack of the paths into and out of the macros. They are part of run r7's sign-off figures of
-  -75.5 ps setup at SS and +7.9 ps hold at FF, although the worst setup path runs from A's pick
-  grant to a bank clock gate and passes no macro.
-- The macro clock offsets, up to 84.6 ps before the region's mean register arrival at SS (run r7).
+- The slack of the paths into and out of the macros. They are part of the sign-off figures of
+  +9.4 ps setup at SS and +5.1 ps hold at FF, although the worst setup path runs from B's pick
+  grant valid to B's RAA request and passes no macro.
+- The macro clock offsets from the region's mean register arrival at SS, from 77.9 ps before it
+  to 70.8 ps after it after global routing.
 - The macro read path slack of +245 ps at placement (run p3, sched_pair Specification, section
   7.5).
 - The block's Liberty views at SS, TT and FF, which will carry the macro's typical data at every
@@ -372,20 +371,18 @@ flip-flop and the request inputs end at the codeword register.
 ``make views`` builds the views below from the final database of a flow variant into
 ``build/views/VARIANT/``, and ``make abstract`` copies the LEF and the Liberty files for
 committing. The hand-off variant of the base revision is ``closure``, the routed database after
-the routed repair (sched_pair Specification, section 7.8), once it is signed off. The views have
-been built from run r13's routed database (variant base) and from run r14's repaired one
-(variant closure); neither is signed off, so neither set is a hand-off view yet. The committed
-abstract in ``abstract/base`` is r13's, and sign-off's rebuilt check compares it with the views
-of the variant that it signs off.
+the routed repair (sched_pair Specification, section 7.8). The committed abstract in
+``abstract/base`` is made from run r26's views of ``closure``, and sign-off's rebuilt check
+compares it with the views of the variant that it signs off.
 
 ===========  ================================  ===========================================
 View         Corners or modes                  State
 ===========  ================================  ===========================================
-GDS          one                               built by ``make views`` (r13, r14)
-LEF          one                               built; r13's committed in ``abstract/base``
-Liberty      SS, TT and FF                     built; r13's committed in ``abstract/base``
-Netlist      one, with scan                    built by ``make views`` (r13, r14)
-SPEF         one                               built by ``make views`` (r13, r14)
+GDS          one                               built by ``make views`` (r26)
+LEF          one                               built; r26's committed in ``abstract/base``
+Liberty      SS, TT and FF                     built; r26's committed in ``abstract/base``
+Netlist      one, with scan                    built by ``make views`` (r26)
+SPEF         one                               built by ``make views`` (r26)
 SDC          func and shift                    copied from ``constraints/`` by ``make views``
 ===========  ================================  ===========================================
 

@@ -8,94 +8,100 @@ overflow and DRC are given once a run reaches the stage that measures them. Plac
 ideal clocks and placement parasitics. The SRAM Liberty is a typical view only, so every timing
 figure through the macros is an estimate.
 
-===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
-Run  RTL commit  READ_DEPTH  Stage      WNS (ps)  TNS      Hold    Overflow  DRC   Cells   Area (um2)
-===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
-s1   none (1)    32          synthesis  n/a       n/a      n/a     n/a       n/a   89,791  12,104
-p1   none (1)    32          placement  +41.6     0        n/a     n/a       n/a   n/a     n/a
-p2   77f241f     20          placement  +95.5     0        n/a     n/a       n/a   73,136  10,551
-p3   77f241f     20          placement  +116.8    0        n/a     n/a       n/a   73,175  10,546
-p4   fc3ab2c     20          placement  +111.1    0        n/a     n/a       n/a   73,157  10,544
-c1   77f241f     20          CTS        +46.0     0        +15.8   n/a       n/a   n/a     n/a
-c1   77f241f     20          GRT        -43.9     -216.4   -26.2   0         n/a   n/a     n/a
-r1   3049df0     20          placement  +50.1     0        n/a     n/a       n/a   74,939  11,468
-p5   3049df0     20          placement  +85.6     0        n/a     n/a       n/a   74,762  11,452
-r1   3049df0     20          CTS        +12.5     0        +17.5   n/a       n/a   87,622  n/a
-r1   3049df0     20          GRT        -308.3    -29899   -194.9  261       n/a   n/a     n/a
-r1   3049df0     20          DRT (2)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r2   3049df0     20          placement  +78.8     0        n/a     n/a       n/a   74,749  11,451
-r2   3049df0     20          CTS        +21.0     0        +17.5   n/a       n/a   84,313  n/a
-r2   3049df0     20          GRT        +3.6      0        +9.0    0         n/a   84,701  n/a
-r2   3049df0     20          DRT (3)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r3   3049df0     20          GRT (4)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r4   3049df0     20          place (5)  n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r5   3049df0     20          GRT        +2.6      0        +19.7   0         n/a   n/a     n/a
-r6   3049df0     20          placement  +59.0     0        n/a     n/a       n/a   74,808  11,455
-r2   3049df0     20          final (6)  -10.7     -104.4   +1.9    n/a       (7)   n/a     11,177
-d1   3049df0     20          DRT (8)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-t1   3049df0     20          placement  -403.3    -263771  n/a     n/a       n/a   73,748  11,598
-t4   3049df0     20          placement  -91.7     -629.8   n/a     n/a       n/a   75,011  11,446
-r7   3049df0     20          placement  -91.7     -629.8   n/a     n/a       n/a   75,011  11,446
-r7   3049df0     20          CTS        +0.9      0        +18.5   n/a       n/a   84,544  n/a
-r7   3049df0     20          GRT        +0.9      0        +17.8   0         n/a   84,699  n/a
-r7   3049df0     20          final (9)  -75.5     -5638    +7.9    n/a       (10)  n/a     n/a
-r11  6c72a21     20          placement  +88.4     0        n/a     n/a       n/a   76,736  11,637
-t7   6c72a21     20          place(11)  -331.9    -402044  n/a     n/a       n/a   75,149  11,757
-r11  6c72a21     20          CTS        +51.5     0        +11.6   n/a       n/a   82,448  n/a
-r11  6c72a21     20          GRT        +8.5      0        +13.0   0         n/a   85,739  n/a
-r11  6c72a21     20          DRT (12)   n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r12  f828647     20          placement  -134.3    -14778   n/a     n/a       n/a   79,426  11,913
-r12  f828647     20          CTS        +0.3      0        +11.5   n/a       n/a   85,153  n/a
-r12  f828647     20          GRT (13)   n/a       n/a      n/a     643       n/a   n/a     n/a
-r13  f828647     20          placement  -119.9    -21939   n/a     n/a       n/a   78,844  11,860
-r13  f828647     20          CTS        +1.2      0        +11.1   n/a       n/a   84,557  n/a
-r13  f828647     20          GRT (14)   n/a       n/a      n/a     4         n/a   n/a     n/a
-r13  f828647     20          GRT        +0.5      0        +13.0   0         n/a   88,224  n/a
-r13  f828647     20          DRT (15)   n/a       n/a      n/a     n/a       0     n/a     n/a
-r13  f828647     20          final (16) -85.9     -20988   -2.4    n/a       0     84,481  12,500
-p10  f828647     20          placement  n/a       n/a      n/a     n/a       n/a   n/a     n/a
-e1   f828647     20          ECO (17)   -3.3      n/a      -12.0   n/a       n/a   n/a     n/a
-r14  f828647     20          repair(18) -142.7    -10540   +1.6    n/a       0     84,572  12,514
-p11  f828647     20          CI (19)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-p12  f828647     20          CI (20)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r15  f828647     20          repair(21) n/a       n/a      n/a     n/a       n/a   n/a     n/a
-p13  f828647     20          CI (22)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r16  f828647     20          repair(23) -103.1    -11110   -13.9   n/a       0     n/a     n/a
-p14  f828647     20          CI (24)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-p15  f828647     20          CI (25)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r17  f828647     20          final (26) -85.9     -20986   n/a     n/a       0     n/a     n/a
-r18  f828647     20          repair(27) n/a       n/a      n/a     n/a       1776  n/a     n/a
-p16  f828647     20          CI (28)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r19  f828647     20          repair(29) -55.0     -9370    +2.5    0         0     81,150  n/a
-p18  f828647     20          CI (30)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r20  ff4898a     20          placement  -64.4     -13410   n/a     n/a       n/a   79,189  n/a
-r20  ff4898a     20          CTS        -26.4     -30.2    +10.6   n/a       n/a   n/a     n/a
-r20  ff4898a     20          GRT (31)   -3.5      -3.5     +12.7   0         n/a   n/a     n/a
-p19  ff4898a     20          CI (32)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-p20  ff4898a     20          CI (33)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r20  ff4898a     20          DRT (35)   n/a       n/a      n/a     n/a       86    n/a     n/a
-p22  eb53652     20          CI (34)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r21  ff4898a     20          placement  -124.5    -2797    n/a     n/a       n/a   79,425  n/a
-r21  ff4898a     20          CTS        +0.8      0        +10.5   n/a       n/a   n/a     n/a
-r21  ff4898a     20          GRT (36)   -11.1     -17.1    +9.8    0         n/a   n/a     n/a
-p23  3bfe016     20          CI (37)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r21  ff4898a     20          DRT (38)   -97.9     -20088   n/a     n/a       1041  n/a     n/a
-p24  328c885     20          CI (39)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r22  ff4898a     20          repair(40) n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r23  ff4898a     20          CTS (41)   +0.8      0        +10.5   n/a       n/a   n/a     n/a
-p25  439d4fe     20          CI (42)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r23  ff4898a     20          GRT (43)   -51.2     -3856    -18.9   0         n/a   n/a     n/a
-r24  ff4898a     20          GRT (44)   -6.4      -24      +0.1    0         n/a   n/a     n/a
-r24  ff4898a     20          DRT (45)   -67.1     -6688    -15.3   n/a       738   n/a     n/a
-r24  ff4898a     20          repair(46) -43.8     -3584    -1.3    n/a       0     85,533  12,676
-p26  d3e0a6a     20          CI (47)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-r25  ff4898a     20          repair(48) -65.3     -3358    -2.9    n/a       0     n/a     n/a
-r25  ff4898a     20          repair(49) -67.9     -2746    -0.4    n/a       0     85,635  12,691
-p27  aad6375     20          CI (50)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-t25  ff4898a     20          repair(51) +3.1      0        +0.5    n/a       0     n/a     n/a
-u1   ff4898a     20          RTL (52)   n/a       n/a      n/a     n/a       n/a   n/a     n/a
-p28  b6e1d3b     20          CI (53)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
-===  ==========  ==========  =========  ========  =======  ======  ========  ====  ======  ==========
+===  ==========  ==========  ==========  ========  =======  ======  ========  ====  ======  ==========
+Run  RTL commit  READ_DEPTH  Stage       WNS (ps)  TNS      Hold    Overflow  DRC   Cells   Area (um2)
+===  ==========  ==========  ==========  ========  =======  ======  ========  ====  ======  ==========
+s1   none (1)    32          synthesis   n/a       n/a      n/a     n/a       n/a   89,791  12,104
+p1   none (1)    32          placement   +41.6     0        n/a     n/a       n/a   n/a     n/a
+p2   77f241f     20          placement   +95.5     0        n/a     n/a       n/a   73,136  10,551
+p3   77f241f     20          placement   +116.8    0        n/a     n/a       n/a   73,175  10,546
+p4   fc3ab2c     20          placement   +111.1    0        n/a     n/a       n/a   73,157  10,544
+c1   77f241f     20          CTS         +46.0     0        +15.8   n/a       n/a   n/a     n/a
+c1   77f241f     20          GRT         -43.9     -216.4   -26.2   0         n/a   n/a     n/a
+r1   3049df0     20          placement   +50.1     0        n/a     n/a       n/a   74,939  11,468
+p5   3049df0     20          placement   +85.6     0        n/a     n/a       n/a   74,762  11,452
+r1   3049df0     20          CTS         +12.5     0        +17.5   n/a       n/a   87,622  n/a
+r1   3049df0     20          GRT         -308.3    -29899   -194.9  261       n/a   n/a     n/a
+r1   3049df0     20          DRT (2)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r2   3049df0     20          placement   +78.8     0        n/a     n/a       n/a   74,749  11,451
+r2   3049df0     20          CTS         +21.0     0        +17.5   n/a       n/a   84,313  n/a
+r2   3049df0     20          GRT         +3.6      0        +9.0    0         n/a   84,701  n/a
+r2   3049df0     20          DRT (3)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r3   3049df0     20          GRT (4)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r4   3049df0     20          place (5)   n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r5   3049df0     20          GRT         +2.6      0        +19.7   0         n/a   n/a     n/a
+r6   3049df0     20          placement   +59.0     0        n/a     n/a       n/a   74,808  11,455
+r2   3049df0     20          final (6)   -10.7     -104.4   +1.9    n/a       (7)   n/a     11,177
+d1   3049df0     20          DRT (8)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+t1   3049df0     20          placement   -403.3    -263771  n/a     n/a       n/a   73,748  11,598
+t4   3049df0     20          placement   -91.7     -629.8   n/a     n/a       n/a   75,011  11,446
+r7   3049df0     20          placement   -91.7     -629.8   n/a     n/a       n/a   75,011  11,446
+r7   3049df0     20          CTS         +0.9      0        +18.5   n/a       n/a   84,544  n/a
+r7   3049df0     20          GRT         +0.9      0        +17.8   0         n/a   84,699  n/a
+r7   3049df0     20          final (9)   -75.5     -5638    +7.9    n/a       (10)  n/a     n/a
+r11  6c72a21     20          placement   +88.4     0        n/a     n/a       n/a   76,736  11,637
+t7   6c72a21     20          place(11)   -331.9    -402044  n/a     n/a       n/a   75,149  11,757
+r11  6c72a21     20          CTS         +51.5     0        +11.6   n/a       n/a   82,448  n/a
+r11  6c72a21     20          GRT         +8.5      0        +13.0   0         n/a   85,739  n/a
+r11  6c72a21     20          DRT (12)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r12  f828647     20          placement   -134.3    -14778   n/a     n/a       n/a   79,426  11,913
+r12  f828647     20          CTS         +0.3      0        +11.5   n/a       n/a   85,153  n/a
+r12  f828647     20          GRT (13)    n/a       n/a      n/a     643       n/a   n/a     n/a
+r13  f828647     20          placement   -119.9    -21939   n/a     n/a       n/a   78,844  11,860
+r13  f828647     20          CTS         +1.2      0        +11.1   n/a       n/a   84,557  n/a
+r13  f828647     20          GRT (14)    n/a       n/a      n/a     4         n/a   n/a     n/a
+r13  f828647     20          GRT         +0.5      0        +13.0   0         n/a   88,224  n/a
+r13  f828647     20          DRT (15)    n/a       n/a      n/a     n/a       0     n/a     n/a
+r13  f828647     20          final (16)  -85.9     -20988   -2.4    n/a       0     84,481  12,500
+p10  f828647     20          placement   n/a       n/a      n/a     n/a       n/a   n/a     n/a
+e1   f828647     20          ECO (17)    -3.3      n/a      -12.0   n/a       n/a   n/a     n/a
+r14  f828647     20          repair(18)  -142.7    -10540   +1.6    n/a       0     84,572  12,514
+p11  f828647     20          CI (19)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+p12  f828647     20          CI (20)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r15  f828647     20          repair(21)  n/a       n/a      n/a     n/a       n/a   n/a     n/a
+p13  f828647     20          CI (22)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r16  f828647     20          repair(23)  -103.1    -11110   -13.9   n/a       0     n/a     n/a
+p14  f828647     20          CI (24)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+p15  f828647     20          CI (25)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r17  f828647     20          final (26)  -85.9     -20986   n/a     n/a       0     n/a     n/a
+r18  f828647     20          repair(27)  n/a       n/a      n/a     n/a       1776  n/a     n/a
+p16  f828647     20          CI (28)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r19  f828647     20          repair(29)  -55.0     -9370    +2.5    0         0     81,150  n/a
+p18  f828647     20          CI (30)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r20  ff4898a     20          placement   -64.4     -13410   n/a     n/a       n/a   79,189  n/a
+r20  ff4898a     20          CTS         -26.4     -30.2    +10.6   n/a       n/a   n/a     n/a
+r20  ff4898a     20          GRT (31)    -3.5      -3.5     +12.7   0         n/a   n/a     n/a
+p19  ff4898a     20          CI (32)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+p20  ff4898a     20          CI (33)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r20  ff4898a     20          DRT (35)    n/a       n/a      n/a     n/a       86    n/a     n/a
+p22  eb53652     20          CI (34)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r21  ff4898a     20          placement   -124.5    -2797    n/a     n/a       n/a   79,425  n/a
+r21  ff4898a     20          CTS         +0.8      0        +10.5   n/a       n/a   n/a     n/a
+r21  ff4898a     20          GRT (36)    -11.1     -17.1    +9.8    0         n/a   n/a     n/a
+p23  3bfe016     20          CI (37)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r21  ff4898a     20          DRT (38)    -97.9     -20088   n/a     n/a       1041  n/a     n/a
+p24  328c885     20          CI (39)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r22  ff4898a     20          repair(40)  n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r23  ff4898a     20          CTS (41)    +0.8      0        +10.5   n/a       n/a   n/a     n/a
+p25  439d4fe     20          CI (42)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r23  ff4898a     20          GRT (43)    -51.2     -3856    -18.9   0         n/a   n/a     n/a
+r24  ff4898a     20          GRT (44)    -6.4      -24      +0.1    0         n/a   n/a     n/a
+r24  ff4898a     20          DRT (45)    -67.1     -6688    -15.3   n/a       738   n/a     n/a
+r24  ff4898a     20          repair(46)  -43.8     -3584    -1.3    n/a       0     85,533  12,676
+p26  d3e0a6a     20          CI (47)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r25  ff4898a     20          repair(48)  -65.3     -3358    -2.9    n/a       0     n/a     n/a
+r25  ff4898a     20          repair(49)  -67.9     -2746    -0.4    n/a       0     85,635  12,691
+p27  aad6375     20          CI (50)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+t25  ff4898a     20          repair(51)  +3.1      0        +0.5    n/a       0     n/a     n/a
+u1   ff4898a     20          RTL (52)    n/a       n/a      n/a     n/a       n/a   n/a     n/a
+p28  b6e1d3b     20          CI (53)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+p29  ae81adb     20          CI (54)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
+r26  ff4898a     20          CTS (55)    +0.8      0        +10.5   n/a       n/a   n/a     n/a
+r26  ff4898a     20          GRT (55)    -6.4      -24      +0.1    0         n/a   n/a     n/a
+r26  ff4898a     20          DRT (55)    -67.1     -6688    -15.3   n/a       738   n/a     n/a
+r26  ff4898a     20          repair(56)  -14.6     -15      -1.2    n/a       0     n/a     n/a
+r26  ff4898a     20          repair(57)  +9.4      0        +5.1    n/a       0     85,746  12,710
+===  ==========  ==========  ==========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
 at a depth of 32 and cannot be rebuilt from a commit.
@@ -307,6 +313,20 @@ the reset of ``write_mode`` fails 17 of the 96 (runs/u1_power_up.rst).
 b6e1d3b with an empty build folder, 1,476 seconds, pass; its RTL stream runs the power-up check
 (96 of 96) and its probe (runs/u1_power_up.rst).
 
+(54) Run p29: the test command (``.ci/run``, empty HOME, nice 5) on a clean checkout of commit
+ae81adb with an empty build folder, 1,560 seconds, pass, beside run r26's placement and tree.
+
+(55) Run r26: ``make signoff`` from commit ae81adb on an empty build folder. The base flow repeats
+run r24's figures exactly (runs/r26_signoff.rst).
+
+(56) r26's first routed repair pass (variant closure_1, commit ae81adb: slow corner's estimates
+scaled, fast corner's on the kit's RC): +10.4 ps and hold +5.0 ps in its view before routing,
+1,403 nets routed again in two starts; figures on sign-off's parasitics.
+
+(57) r26's second pass (variant closure, the hand-off): 105 nets routed again in one start; the
+full sign-off's figures (setup at SS, hold at FF; at SS +5.7 ps, at TT +8.4 ps), with every
+timing, electrical and layout check passing (runs/r26_signoff.rst).
+
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
 p3) c1_cts_grt.rst (clock tree and global route trial on an earlier p3 placement), r1_route.rst
@@ -330,5 +350,6 @@ command on commit 3bfe016) and r22_closure.rst (the routed repair of r21, stoppe
 with the revision 2 ECO trial on r21's global-route database) and r24_route.rst (global routing
 with repair margins, the base route, the first routed repair pass and its sign-off) and
 r25_closure.rst (both routed repair passes on r24's base with the scaled estimate, the full
-sign-off of closure, and trials of commit 9ac0ccc's repair) and u1_power_up.rst (the bench from
-random power-up states and its probe, with run p28).
+sign-off of closure, and trials of commit 9ac0ccc's repair), u1_power_up.rst (the bench from
+random power-up states and its probe, with run p28) and r26_signoff.rst (``make signoff`` from a
+clean checkout, with run p29).
