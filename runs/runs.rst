@@ -324,8 +324,9 @@ scaled, fast corner's on the kit's RC): +10.4 ps and hold +5.0 ps in its view be
 1,403 nets routed again in two starts; figures on sign-off's parasitics.
 
 (57) r26's second pass (variant closure, the hand-off): 105 nets routed again in one start; the
-full sign-off's figures (setup at SS, hold at FF; at SS +5.7 ps, at TT +8.4 ps), with every
-timing, electrical and layout check passing (runs/r26_signoff.rst).
+full sign-off's figures (setup at SS, hold at FF; at SS +5.7 ps, at TT +8.4 ps). With the
+abstract remade and the figures recorded, the full sign-off run r26pass gives SIGNOFF PASS
+(runs/r26_signoff.rst).
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of
