@@ -508,7 +508,11 @@ if {$stray} {
   utl::warn FLW 1021 "$stray unconnected cells left by repair removed."
 }
 
-check_placement
+# The check names no cell, so the database is kept for check_placement -verbose
+if {[catch {check_placement} message]} {
+  write_db $::env(ECO_WORK)/eco_cap-failed.odb
+  utl::error FLW 1028 "Placement check after repair failed: $message"
+}
 
 # ----------------------------------------------------------------------------
 # Moved cells

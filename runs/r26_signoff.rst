@@ -127,7 +127,12 @@ the stage at 15:02 UTC:
    [ERROR DPL-0033] detailed placement checks failed.
 
 The 29 overlapping cells are not named in the log, and the stage wrote no database at that
-point, so the cause is not found. Revision 2 has no routed database and no sign-off on r26.
+point, so the cause is not found. Equal counts of overlap and padding failures suggest, as read
+from the script and not tested, that ``::eco_fits`` lets a resized cell outside the patched
+modules keep its larger master where it touches no cell of the row map made before repair,
+without the placement padding that the check counts, and that map is not renewed after
+legalization moves cells of the patched modules. Revision 2 has no routed database and no
+sign-off on r26.
 The ECO also times the routed closure on placement estimates with the kit's wire RC: its view
 before the patch read +31.7 ps of setup and -15.7 ps of hold, where sign-off reads +9.4 ps and
 +5.1 ps, so its changed nets can read faster than their routes in the same way as the routed
