@@ -101,6 +101,7 @@ r26  ff4898a     20          GRT (55)    -6.4      -24      +0.1    0         n/
 r26  ff4898a     20          DRT (55)    -67.1     -6688    -15.3   n/a       738   n/a     n/a
 r26  ff4898a     20          repair(56)  -14.6     -15      -1.2    n/a       0     n/a     n/a
 r26  ff4898a     20          repair(57)  +9.4      0        +5.1    n/a       0     85,746  12,710
+p30  a6fe20d     20          CI (58)     n/a       n/a      n/a     n/a       n/a   n/a     n/a
 ===  ==========  ==========  ==========  ========  =======  ======  ========  ====  ======  ==========
 
 (1) The scheduler core was still being written when s1 and p1 ran. Their figures show the size
@@ -327,6 +328,9 @@ scaled, fast corner's on the kit's RC): +10.4 ps and hold +5.0 ps in its view be
 full sign-off's figures (setup at SS, hold at FF; at SS +5.7 ps, at TT +8.4 ps). With the
 abstract remade and the figures recorded, the full sign-off run r26pass gives SIGNOFF PASS
 (runs/r26_signoff.rst).
+
+(58) Run p30: the test command (``.ci/run``, empty HOME, nice 5) on a clean checkout of commit
+a6fe20d (the abstract and pending list from run r26), 1,557 seconds, pass.
 
 Area is standard cells plus the twelve macros (1,226 um2). Hold is the worst of SS and FF. The
 records are s1_p1_depth32.rst, p2_slvt.rst, p3_place.rst, p4_place.rst, q1_scan.rst (scan trial on a copy of

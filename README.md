@@ -130,7 +130,8 @@ the power-up check (`make power-up`) and its probe (`make probe-rtl`), the flow 
 and scan with `scripts/check_floorplan.py`, the probes of the own checks
 (`tests/own_checks/probe_checks.py`), and `signoff run --early` on the placed database. The
 layout checks and the RTL checks run as two make runs side by side, and the command fails if
-either fails. Run p29 (commit ae81adb) took 1,560 seconds.
+either fails. Run p30 (commit a6fe20d, the last commit that changed a file the command reads)
+took 1,557 seconds.
 
 `make signoff` rebuilds everything from a clean checkout through GDS, runs the routed repair on
 sign-off's parasitics of the routed base, then the own checks (`scripts/own_checks.py`: floorplan
