@@ -127,11 +127,10 @@ the stage at 15:02 UTC:
    [ERROR DPL-0033] detailed placement checks failed.
 
 The 29 overlapping cells are not named in the log, and the stage wrote no database at that
-point, so the cause is not found. Equal counts of overlap and padding failures suggest, as read
-from the script and not tested, that ``::eco_fits`` lets a resized cell outside the patched
-modules keep its larger master where it touches no cell of the row map made before repair,
-without the placement padding that the check counts, and that map is not renewed after
-legalization moves cells of the patched modules. Revision 2 has no routed database and no
+point, so the cause is not found. As read from the script and not tested, ``::eco_fits`` lets a
+resized cell outside the patched modules keep its larger master where it touches no cell of the
+row map made before repair, and that map is not renewed after legalization moves cells of the
+patched modules, so two locked cells can overlap. Revision 2 has no routed database and no
 sign-off on r26.
 The ECO also times the routed closure on placement estimates with the kit's wire RC: its view
 before the patch read +31.7 ps of setup and -15.7 ps of hold, where sign-off reads +9.4 ps and
