@@ -126,12 +126,18 @@ the stage at 15:02 UTC:
    [WARNING DPL-0011] Padding check failed (29).
    [ERROR DPL-0033] detailed placement checks failed.
 
-The 29 overlapping cells are not named in the log, and the stage wrote no database at that
-point, so the cause is not found. As read from the script and not tested, ``::eco_fits`` lets a
-resized cell outside the patched modules keep its larger master where it touches no cell of the
-row map made before repair, and that map is not renewed after legalization moves cells of the
-patched modules, so two locked cells can overlap. Revision 2 has no routed database and no
-sign-off on r26.
+The check names no cell. With commit 7f0925c the stage keeps the database when the check
+fails, and ``make eco-cap`` ran again (15:04 to 15:43 UTC) to the same stop. ``check_placement
+-verbose`` on that database names the cells: the twelve leaf buffers
+``clkbuf_leaf_63_core_clk_shared_regs`` to ``clkbuf_leaf_74_core_clk_shared_regs`` all stand at
+(5.94, 76.68) um, the south-west corner of the channel, on ``clkbuf_1_0__f_core_clk_shared``. The
+other cells of the 29 were not examined. These are the leaves of the shared registers
+that the routed repair's clock step moves out of region B's group, and that it keeps out of the
+region hook only within its own session (``::group_exempt``). As read from the names and places,
+not yet traced in the script, the region hook in the ECO's session moves them to the nearest
+shared point while they are locked, so legalization leaves them stacked. Revision 2 has no routed
+database and no sign-off on r26.
+
 The ECO also times the routed closure on placement estimates with the kit's wire RC: its view
 before the patch read +31.7 ps of setup and -15.7 ps of hold, where sign-off reads +9.4 ps and
 +5.1 ps, so its changed nets can read faster than their routes in the same way as the routed

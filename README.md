@@ -66,7 +66,8 @@ revision 2's RTL patch, bench runs, fault injection and power-up check on a patc
 
 Open: revision 2's layout and sign-off. Its ECO on run r26's closure database (`make eco-cap`)
 patched the netlist and repaired it to +0.6 ps on placement estimates, then stopped on the
-placement check with 29 overlapping cells (DPL-0033), cause not found (runs/r26_signoff.rst), so
+placement check with 29 overlapping cells (DPL-0033): the shared registers' leaf clock buffers
+stacked at the channel's south-west corner (runs/r26_signoff.rst), so
 revision 2 has no routed database, and its own targets and sign-off (`make signoff-rev2`,
 configuration signoff/sched_pair-eco.toml) have not run on the present RTL's layout. Release 1.0
 is not done.
